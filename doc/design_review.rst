@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+set of cases came from a later reading of the plan and the requirements;
+the two that held are S2 and S3 below. Its first case, that balanced result
+port registers overrun the output budget, counts the 420 ps from the ``clk``
+port, while the budget counts from the mean clock arrival at the registers
+(see the plan, Result port registers), so it is not listed. Every finding
+below is fixed in the plan and in the specification. The last column names the test or run that shows the case.
+Bench runs are the ``+test=`` runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A slice that is idle (root gate closed) when reset is asserted never
+       sees it, so stale set states, written bits and thresholds survive; or
+       it sees the release only on the edge that captures the first word.
+     - high
+     - The slice reset register and the boundary valid flops are on the
+       free-running branch, and the root gate enable includes the reset state
+       for one cycle beyond release.
+     - Bench ``reset`` (idle slice reset, pre-reset event id gives
+       ``map_miss``, unwritten entry gives ``path_miss``, word in the first
+       cycle after reset); four-state Icarus run.
+   * - R2
+     - The candidate valid reaches the root clock gate of an idle slice 50
+       to 140 ps too late at SS, so the first word after idle is lost.
+     - high
+     - Boundary input registers are outside the root gate; the root gate
+       enable comes only from registers inside the slice.
+     - Slice ``signoff`` gating slack in ``func`` at SS; bench ``workload``
+       and ``reset`` (first words after a long idle stretch).
+   * - R3
+     - Only headers carried a kind, so after a lost word a data word was
+       taken as a header or candidate and the stream never realigned.
+     - high
+     - Every channel-8 word carries its kind; orphan data is dropped and
+       counted; an interrupted packet is abandoned and nothing commits
+       without all its beats.
+     - Bench ``packets`` (truncated packet, candidate between header and
+       data, orphan data), ``reset`` (packet cut by reset).
+   * - R4
+     - Inferred clock gates with their test enable tied low make register
+       groups shift only on some cycles in ``shift``.
+     - medium
+     - Every clock gate is a ``cmm_clock_gate`` instance with its test
+       enable on ``scan_en``; synthesis infers none.
+     - Scan shift simulation through every chain at both levels, on the
+       final netlists.
+   * - R5
+     - A short last frame or a truncated packet kept the root gate open
+       through the idle stretch.
+     - medium
+     - The root gate enable holds only registered input valids, stage
+       valids and the reset state.
+     - Bench ``workload``: its idle window follows a short frame and a
+       truncated packet; idle power against full load.
+   * - R6
+     - A stock mesh gives about 4% top drop against its share, worse on
+       ``VDD_PHY``.
+     - high
+     - Split 0.7% slice, 1.8% top; M7 to M9 straps derived for the
+       macro-band density; denser ``VDD_PHY`` bumps.
+     - ``signoff`` ir at both levels with the bump sources; sum of the two
+       levels' drops per rail.
+   * - R7
+     - Hold buffers, scan hold buffers, taps and tree add 340 to 670 um2 to
+       the planned slice area.
+     - medium
+     - The slice outline is set from the area measured at placement; die
+       height follows two slices plus the spine.
+     - Floorplan check at placement and after routing.
+   * - R8
+     - At FF the PHY's 50 ps data hold and 25 ps control hold leave -3 ps and
+       -33 ps once the cross-level skew target is spent.
+     - medium
+     - The PHY clock pin and the PHY-interface registers share one leaf
+       branch with at most 10 ps of local skew; delay cells fix the rest.
+     - Hold on the PHY pins at FF in top-level ``signoff`` and in flat
+       timing.
+   * - R9
+     - A ``test_mode`` port drove nothing.
+     - low
+     - No ``test_mode`` port; gate test enables use ``scan_en``.
+     - ``signoff`` exceptions and structure at both levels.
+   * - R10
+     - With ``WINDOW`` = 2 an aligned window on eta 62 to 63 was flagged off
+       the map because the address logic assumed two blocks.
+     - low
+     - A window is flagged only when one of its own towers is outside the
+       map.
+     - Reference model self-check; bench ``edges`` at ``WINDOW`` = 3 and
+       the second bench at ``WINDOW`` = 2.
+   * - S2
+     - A map header launched one cycle after a candidate reached the near
+       slice column before the candidate read the map, so the candidate got
+       ``map_miss`` there but matched in the far column.
+     - high
+     - Every slice's map words pass four station registers, so every slice
+       updates its sets at the candidate's map-read edge; the order is
+       defined by launch cycle at the PHY pins, a header in the same cycle
+       not being seen.
+     - Bench ``order`` (header and last word at C-1, C and C+1 in each
+       column).
+   * - S3
+     - A threshold written by a packet that follows a candidate changed
+       that candidate's decision.
+     - medium
+     - Threshold writes travel down the pipeline in their own slot and
+       commit at the decision edge; a write affects only candidates after
+       its last data word.
+     - Bench ``order`` (threshold and path-table writes around a
+       candidate).

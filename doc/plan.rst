@@ -1,0 +1,790 @@
+Sorell-CMM design specification
+===============================
+
+Sorell-CMM is the calorimeter muon-quality matcher of the Level-1 muon trigger
+ASIC. For each muon candidate it looks up the expected path through the
+calorimeter, reads a window of towers around the path at two depth crossings,
+sums the EM and hadronic energy of each window and decides whether the
+deposits look like a minimum-ionizing particle. Eight identical slices
+(``cmm_slice``, instances ``u_slice0`` to ``u_slice7``) do the matching, one
+per phi sector. The top level (``sorell_cmm``) receives maps, candidates and
+configuration from the receive PHY, routes them to the slices and merges the
+slice results into one 96-bit result per cycle for the sorter.
+
+The design is built in ASAP7. Its ports, word formats, packet and ordering
+rules, result fields and reset behaviour are given in the interface
+specification, *Sorell-CMM interface*, and are not repeated here.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - core clock ``clk``
+     - 1.0625 GHz (941 ps) in ``func`` at SS, 0.63 V, 100 C
+   * - clock uncertainty
+     - 28 ps setup, 8 ps hold
+   * - scan shift
+     - 100 MHz (10 ns) in ``shift``
+   * - throughput
+     - one candidate per cycle for the chip, with no backpressure
+   * - latency limit
+     - 14 cycles from the PHY pins to the result ports
+   * - map input
+     - eight 64-bit channels, 8 x 64 bit x 1.0625 GHz = 544 Gb/s
+   * - size (estimate)
+     - about 22,000 cells per slice and 14,000 at the top, about 190,000 in
+       all, and 17 SRAMs per slice, 136 in all
+   * - idle power
+     - standard-cell power at most 15% of full load
+   * - threshold voltage mix
+     - SLVT on at most 35% of cells
+   * - static IR drop
+     - at most 2.5% per rail, ``VDD_PHY`` included
+
+Map geometry
+------------
+
+A slice map is 64 eta rows by 32 local phi columns, 2,048 towers of 16 bits.
+The towers are packed as 2x2 blocks, one block to a 64-bit word, so the map
+has 32 eta blocks by 16 phi blocks, 512 words. The block at block coordinates
+(eb, pb) is stored in bank {eb[0], pb[0]} at address {eb[4:1], pb[3:1]}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - eta block parity eb[0]
+     - phi block parity pb[0]
+     - words
+   * - 0
+     - even
+     - even
+     - 128
+   * - 1
+     - even
+     - odd
+     - 128
+   * - 2
+     - odd
+     - even
+     - 128
+   * - 3
+     - odd
+     - odd
+     - 128
+
+Each bank holds 128 words of 64 bits, which is one ``fakeram7_128x64``.
+
+Three consecutive tower rows always fall in two consecutive eta blocks, one
+even and one odd, and the same is true of three consecutive columns. A 3x3
+window therefore covers a 2x2 group of blocks with one block of each parity
+combination, which is one word from each bank.
+
+A 2x2 window that starts on an even row lies in one eta block, and one that
+starts on an odd row spans two blocks of different parity. The same holds for
+columns, so a 2x2 window needs at most one word from each bank.
+Each bank address comes from the window's block coordinates, and the four
+reads of a crossing go out in the same cycle.
+
+Near the map edge the window may reach a block outside the map. Its address is
+then a don't-care and may wrap, because towers off the map are masked to zero
+after the read. A window is flagged off the map only for towers of the window
+itself, so an aligned 2x2 window on eta 62 and 63 is on the map
+(*Design review*, R10).
+
+Copies and sets
+~~~~~~~~~~~~~~~
+
+Both crossings of a candidate are read in the same cycle, and the macros are
+single port. Each bank therefore has two copies. Copy A serves crossing 1 and
+copy B crossing 2. A second buffer set takes the next event's map while the
+current one is read, and events alternate between the two sets
+(*Sorell-CMM interface*, Map buffers and event order).
+
+* 4 banks x 2 copies x 2 sets = 16 ``fakeram7_128x64`` per slice.
+* A map word is written into both copies of its bank in the set being filled,
+  so a write uses two macros.
+* A candidate reads the four banks of both copies in one set, eight macros.
+
+Path table
+~~~~~~~~~~
+
+One ``fakeram_256x128`` per slice holds the path table. Its 8-bit index is
+{charge, pT bin[2:0], eta[5:2]}, so an entry serves four eta rows of one pT bin
+and charge. An entry holds the two 52-bit crossing records and the entry-valid
+bit, 105 of its 128 bits. Beside the table the slice keeps a 256-bit
+written-entry map that reset clears, so that a candidate whose entry was never
+written is flagged ``path_miss`` and does not use SRAM contents left from
+before the reset. Lookups and writes share the one port. A write takes the
+slot of its packet's last data word, so the two never meet.
+
+Slice
+-----
+
+The slice is hardened once and placed eight times, with registers at all its
+ports (*Sorell-CMM interface*, Slice ports).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - unit
+     - module
+     - function
+   * - candidate intake and path lookup
+     - ``cmm_intake``
+     - boundary registers of the slice bus, packet staging, path-table writes
+       and lookup, written-entry map
+   * - crossing address generation
+     - ``cmm_xaddr``
+     - crossing tower coordinates of both crossings, bank addresses, window
+       offsets, off-map flags
+   * - map buffers and write control
+     - ``cmm_mapbuf``
+     - boundary registers of the map port, frame header and word count, set
+       states and event ids, SRAM enables, set select on the read data,
+       ``dropped`` and ``short`` counters
+   * - window select and sums
+     - ``cmm_window``
+     - window towers out of four words per crossing, masking of towers off
+       the map, EM and hadronic sums
+   * - veto and quality decision
+     - ``cmm_decide``
+     - thresholds, minimum-ionizing windows, veto and quality, result register
+       at the slice pins
+
+The SRAMs and the clock gates sit behind wrappers: ``cmm_map_ram`` (16 per
+slice), ``cmm_path_ram`` (one per slice) and ``cmm_clock_gate``.
+
+The window edge is the parameter ``WINDOW`` of ``cmm_slice``. It is 3 as
+built, and 2 is the accepted fallback if the 3x3 select and sums do not close
+timing. Its default is taken from the macro ``CMM_WINDOW`` when that is
+defined, so that a second testbench can build the design at ``WINDOW`` = 2
+without a parameter override. Both values keep the banks, the macros and the
+pipeline depth.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - unit
+     - module
+     - function
+   * - receive PHY
+     - ``cmm_rx_phy``
+     - black box at ``u_phy``, nine receive channels, lane controls and lock
+       status
+   * - PHY interface
+     - ``cmm_phy_if``
+     - captures the nine channels at the PHY pins, drives the PHY controls
+   * - distributor
+     - ``cmm_distrib``
+     - map words to their slice through four station registers, candidates
+       to their sector and packet beats to the masked slices on one
+       broadcast bus with a valid per slice
+   * - configuration-packet decoder
+     - ``cmm_cfg``
+     - channel-8 word kinds and packets, PHY control registers, top counters,
+       status results
+   * - result merger
+     - ``cmm_merge``
+     - AND-OR merge of the slice results and the status result, merge
+       register, result port register
+   * - reset tree
+     - ``cmm_reset``
+     - port register and two fan-out stages
+
+Channels 0 to 7 of the PHY carry the maps of slices 0 to 7, and channel 8
+carries candidates, configuration packets and status requests. The PHY lanes
+land on the PHY's bumps and are not ports of ``sorell_cmm``.
+
+Pipeline and latency
+--------------------
+
+Latency is counted from the edge at which the PHY launches a word on its pins
+(edge 0 below) to the edge that registers the word's result at the result
+ports. The limit is 14 cycles and the pipeline uses 13, which leaves one cycle
+in reserve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - edge
+     - level
+     - candidate path
+     - map path
+     - configuration
+   * - 1
+     - top
+     - ``cmm_phy_if`` captures channel 8
+     - ``cmm_phy_if`` captures channels 0 to 7
+     -
+   * - 2
+     - top
+     - ``cmm_distrib`` decodes kind and sector, drives the slice bus
+     - station 1
+     - ``cmm_cfg`` decodes the packet word
+   * - 3
+     - slice
+     - ``cmm_intake`` registers the bus at the slice pins
+     - station 2
+     - PHY control register
+   * - 4
+     - slice
+     - path table read, address straight from the intake register
+     - station 3
+     - path-table write and written bit
+   * - 5
+     - slice
+     - path entry registered
+     - station 4, drives the slice pins
+     -
+   * - 6
+     - slice
+     - ``cmm_xaddr`` registers coordinates, bank addresses and offsets
+     - slice map input register
+     -
+   * - 7
+     - slice
+     - map read in the selected set (eight macros), set state sampled
+     - set state and SRAM update (two macros)
+     -
+   * - 8
+     - slice
+     - set select, eight 64-bit words registered
+     -
+     -
+   * - 9
+     - slice
+     - window select and first adder level
+     -
+     -
+   * - 10
+     - slice
+     - EM and hadronic sums per crossing
+     -
+     -
+   * - 11
+     - slice
+     - ``cmm_decide`` result registered at the slice pins
+     -
+     - threshold write
+   * - 12
+     - top
+     - ``cmm_merge`` merge register
+     -
+     -
+   * - 13
+     - top
+     - result port register
+     -
+     -
+
+A slice-bus word, candidate or packet beat, keeps its slot all the way down
+the pipeline. The boundary input registers of edge 3 are outside the slice's
+root clock gate (see Clocking), so the gate only has to be open for edge 4.
+
+The map path has four station registers for every slice. The far column needs
+all four to cross the spine, and the nearer columns are given the same number,
+so all slices update their sets and SRAMs at edge 7. That is the edge at
+which a candidate launched in the same cycle reads the map, so launch order at
+the PHY pins holds in all four columns.
+
+The 3x3 select and the sums sit right behind four parallel SRAM reads per
+crossing. The set select at edge 8 is therefore placed in the macro channel
+next to the read data, and the select and the adder tree are split over edges
+9 and 10.
+
+Configuration writes are placed so that each candidate uses the configuration
+in force at its place in the channel-8 stream. A path-table write commits at
+edge 4 in the slot of its last data word, before the lookup of the next
+candidate. A threshold write travels down the pipeline in its own slot and
+commits at edge 11, the edge of the decision, so a candidate launched ahead of
+the packet still decides with the old thresholds.
+
+The slices have the same latency and channel 8 carries one word a cycle, so
+at most one slice presents a valid result in any cycle. The merger is an
+AND-OR of the eight slice buses and the status result, and a status request
+takes the result slot of its channel-8 word.
+
+Clocking
+--------
+
+There is one clock, ``clk``, and one tree built from the ``clk`` port at the
+east end of the spine.
+
+* At the top a balanced trunk runs along the spine from its center, with a tap
+  at each slice column. Each tap feeds the clock pins of the north and south
+  slice of that column and the top registers nearby.
+* Each slice clock pin feeds a short free-running branch and one root clock
+  gate. The rest of the slice tree hangs below the root gate.
+* The free-running branch clocks the boundary input valid flops, the slice
+  reset register, the root gate and the two boundary data gates.
+* The boundary data registers of the map port and of the slice bus sit behind
+  separate gates, enabled by the valid at the pin.
+* The root gate enable is the OR of the registered input valids, the valids
+  of the pipeline stages and the reset state (reset asserted, or still inside
+  the slice's reset stages after release).
+* The top gates its channel and station registers with their valids, and only
+  the valid flops run free.
+* The PHY clock pin and the ``cmm_phy_if`` registers hang from one leaf
+  branch with at most 10 ps of local skew.
+* The result port registers stay on the balanced group, beside the ports.
+
+All clock gates are ``cmm_clock_gate`` instances, including any that
+synthesis would infer, and their test enable is ``scan_en``, so that all
+registers shift in ``shift`` (*Design review*, R4).
+
+Balance
+~~~~~~~
+
+The top tree is balanced to the mean arrival at the slice flops, which lie
+below the root gate and the slice tree. The top registers, the PHY-interface
+registers and the PHY clock pin get that latency too. The skew target across
+both levels is 30 ps at SS, measured on the flat layout by the project's skew
+script.
+
+Slice gates
+~~~~~~~~~~~
+
+The root gate takes its enable only from registers inside the slice, so the
+early clock at the gate costs nothing at the slice pins (*Design review*,
+R2). Frame and packet state is kept out of the enable. Those registers change
+only when a word arrives, and that word opens the gate, so a short frame or a
+truncated packet cannot hold an idle slice open (*Design review*, R5).
+
+The boundary data gates take their enable straight from the valid pins. A pin
+valid arrives 612 ps after the mean clock (see Timing budgets), so such a gate
+has 941 - 28 - 612 = 301 ps for its setup and for the time by which its clock
+pin runs ahead of the flops it drives. Each boundary data gate drives one bus
+of 65 or 66 flops, which keeps that advance to one or two buffer levels. The
+root gate, whose clock pin runs ahead of the whole slice tree, could not meet
+that figure, which is why it is fed from inside.
+
+The slice reset register is on the free-running branch and the root gate
+enable holds the reset state, so a slice whose gate is closed when reset
+arrives is still reset (*Design review*, R1).
+
+PHY leaf branch
+~~~~~~~~~~~~~~~
+
+The PHY's timing arcs are referenced to its clock pin, and its 120 ps of
+internal insertion is already inside them. The insertion is recorded on the
+clock pin and is not used as a tree offset. The hold windows are small, so the
+clock pin and the capture and launch registers share one leaf branch:
+
+* Data from the PHY is held 50 ps. After 8 ps of hold uncertainty and 10 ps of
+  local skew, 32 ps are left for the hold time of the capture flop and the
+  on-chip variation of the branch.
+* The control inputs need 25 ps of hold. With 8 ps of uncertainty and 10 ps
+  of skew, the ``cmm_phy_if`` launch must provide 43 ps of clock-to-output and
+  wire delay.
+
+What is short in either case is fixed with delay cells in the PHY strip.
+
+Result port registers
+~~~~~~~~~~~~~~~~~~~~~
+
+The sorter is clocked from the same chip tree as this block and is balanced
+to the same latency, so the output delay of 420 ps counts from the mean clock
+arrival at our registers, as the sign-off measures it. The insertion delay
+then cancels, and the result ports have 941 - 28 - 420 = 493 ps for the
+clock-to-output of the port register, the output buffer and the wire to the
+east edge, plus whatever the port register's own clock runs behind the mean.
+The port registers therefore stay on the balanced group and stand beside the
+ports, with the merge register next to them.
+
+We considered an early tap beside the ``clk`` port for the port registers.
+Against a mean-referenced budget it gains no setup slack, and it breaks the
+output hold check: with a minimum output delay of 0 ps, data launched from an
+early tap leaves before the mean clock arrival. It would also place port
+registers far from the mean, which the port-skew rule forbids. The output
+slack on ``result_*`` is known once the top tree is built.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is registered by a port register
+beside the ``rst_n`` port and fanned out through two register stages along
+the spine to a leaf register in every unit. In a slice the leaf is the slice
+reset register on the free-running branch. All paths from the port to a leaf
+have the same depth, so all units enter and leave reset on the same edge. The
+edges, the words that are dropped, the minimum reset length and the state
+that reset clears are given in *Sorell-CMM interface*, Reset.
+
+SRAM contents survive reset. The set states and the written-entry map are
+cleared, which makes the old contents unreachable.
+
+Scan
+----
+
+Scan is full scan with SDFH flops. These have only a QN output, so the chains
+invert from flop to flop, and the scan shift simulation expects that. The scan
+flops are swapped in after synthesis and stitched by location after
+placement. The scan ports stand in the RTL with their outputs tied low until
+then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - ports
+   * - ``cmm_slice``
+     - 3
+     - ``scan_in[2:0]``, ``scan_out[2:0]``
+   * - ``sorell_cmm``
+     - 27
+     - ``scan_in[26:0]``, ``scan_out[26:0]``, chains 3s to 3s+2 through
+       slice s, chains 24 to 26 through the top registers
+
+* A chain holds at most about 1,200 flops, and the chains of a level are
+  balanced within 10%. Three chains then cap a level at about 3,600 scan
+  flops. At the top the map stations alone hold 4 x 8 x 66 = 2,112 flops and
+  the PHY interface 9 x 66 = 594, so the top is close to its cap and its count
+  is checked after synthesis.
+* A lockup latch sits where a chain leaves a slice, because the slice flops
+  and the next element of the chain are clocked from different branches.
+* In ``func`` ``scan_en`` is held at 0. In ``shift`` it is held at 1 or timed
+  as an input of the 10 ns clock.
+
+Floorplan
+---------
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice outline has an aspect ratio of 1:1.2, the 1.2 measured away from the
+spine, at 54% utilization (cells, taps and macros over the core). The macros
+take 16 x 16.72 x 21.6 + 16.72 x 84.0 = 7,183 um2. With the planned 22,000
+cells at about 3,100 um2 after scan and repair, the core is
+(3,100 + 7,183) / 0.54 = 19,040 um2, which is about 126 x 151 um.
+
+That count leaves out the hold buffers on the SRAM inputs, the scan hold
+buffers, the taps and the clock-tree buffers. The SRAMs need 50 ps of hold at
+every corner on 16 x 73 + 138 = 1,306 inputs per slice, and the other items
+add to it. Together they come to about 300 to 700 um2, which brings the core
+to about 130 x 156 um. The outline is set from the cell area measured at
+placement, and this is the size we plan the top for.
+
+::
+
+   north, away from the spine
+   +-------------------------------------------------------------+
+   | A0 x4  | ch A | A1 x4 |  | path  | B1 x4 | ch B | B0 x4      |
+   | MY     |      | R0    |  | table | MY    |      | R0         |
+   |        |      |       |  | R0    |       |      |            |
+   +-------------------------------------------------------------+
+   | intake, address generation, write control, sums, decision   |
+   +---- inputs ------------------ ports ---------- results -----+
+   south, spine side
+
+* Copy-A macros (crossing 1, four banks in two sets) stand in two columns of
+  four on the west side with their pins facing a 14 um channel, and copy-B
+  macros mirror them on the east side. The read capture registers and set
+  select of each crossing stand in its channel.
+* The path table stands between the two groups, north of the intake, with
+  its pins facing a narrow channel on its west side.
+* The macro band needs 4 x 21.6 = 86.4 um of height and 5 x 16.72 = 83.6 um of
+  macro width. With the two 14 um channels and the narrow one it takes about
+  120 um of the slice width.
+* The south band holds the rest of the logic, next to the ports.
+* All ports are on the south edge of the master, on M5. There are 267 of them
+  (clock and reset 2, map port 66, slice bus 67, result 97, status 28,
+  scan 7).
+* Along that edge the input pins sit toward the west end and the result pins
+  toward the east end, which shortens the top wires to them.
+* North-row instances are placed R0 and south-row instances MX, so the ports
+  always face the spine.
+* The slice routes up to M6. The SRAMs block M1 to M4, so signals pass over
+  them on M5 and M6.
+
+Top die
+~~~~~~~
+
+::
+
+   +-----+--------------------------------------------------------+
+   |     | slice4 R0 | slice5 R0 | slice6 R0 | slice7 R0 |        |
+   | PHY +--------------------------------------------------------+
+   | 60  | PHY if | distributor, decoder | stations | merge | ports ->
+   | x   +--------------------------------------------------------+
+   | 180 | slice0 MX | slice1 MX | slice2 MX | slice3 MX |        |
+   +-----+--------------------------------------------------------+
+
+* The PHY stands on the west die edge, centered on the spine, with a 10 um
+  halo free of cells. It blocks M1 to M7 over itself. Its data pins are on its
+  east edge, with the map channels of the south slices on its south half, the
+  north slices' on its north half, and channel 8 at the spine.
+* The PHY-interface registers stand in a strip between the halo and the first
+  slice column.
+* The slices stand in two rows of four, with plain channels of at most 12 um
+  between them and no cells in the channels.
+* The spine runs east between the rows and is about 40 um tall. The
+  distributor and the decoder sit at its west end, the stations at each
+  column, and the merger with the result port registers at its east end.
+* ``clk``, ``rst_n`` and the result ports are on the east edge at the spine,
+  and the scan ports on the east edge.
+* The top routes up to M7. M8 and M9 carry power only.
+
+The die height is two slice heights and the spine, 2 x 156 + 40 = 352 um,
+which makes about 360 um with the core margins. Across, the PHY and its halo
+take 70 um and the four slice columns with three 12 um channels take
+4 x 130 + 3 x 12 = 556 um. The PHY-interface strip, the east end and the
+margins bring the die to about 670 um, so the die is about 670 x 360 um,
+0.24 mm2.
+
+The slice columns stand 142 um apart, so the distributor at the west end of
+the spine reaches the fourth column, and the first column reaches the merger
+at the east end, over about 3 x 142 = 426 um of spine. That is within the
+480 um that the top-side slice budget allows for.
+
+The busiest spine section lies between the third and fourth columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - bits
+   * - map words to the two slices of the fourth column, 2 x 66
+     - 132
+   * - slice bus, 64 data, 2 kind and 8 valids
+     - 74
+   * - result buses of the six slices west of it, 6 x 97
+     - 582
+   * - status result from the decoder to the merger
+     - 97
+   * - status outputs of the fourth column's slices to the decoder, 2 x 28
+     - 56
+   * - scan of the six slices west of it, ``scan_en`` and reset
+     - 38
+   * - total
+     - 979
+
+The buses alone make about 790 bits. Over the 40 um of spine, M2, M4 and M6
+offer about 1,040, 830 and 625 horizontal tracks, 2,495 in all. The section
+takes about 39% of them, or 67% of M4 and M6 alone, and M2 takes the rest
+beside the local wiring of the spine cells.
+
+Timing budgets
+--------------
+
+The slice port budgets and the ``rst_n`` budget count from the mean clock
+arrival at the registers, as sign-off measures them. The result port budget
+counts from the clock edge at the ``clk`` port, where the sorter sees it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - path
+     - budget
+     - derivation
+   * - top register to a slice input pin, slice output pin to a top register
+     - 612 ps
+     - 65% of 941 ps, for the launch and up to 480 um of spine with repeaters
+   * - inside the slice, at each port
+     - 329 ps
+     - 35% of 941 ps, setup uncertainty included
+   * - ``rst_n`` port to the port register
+     - 443 ps
+     - 941 - 28 - 470 ps input delay
+   * - result port registers to ``result_*``
+     - 493 ps
+     - 941 - 28 - 420 ps output delay, insertion included
+   * - PHY data to ``cmm_phy_if``
+     - 663 ps
+     - 941 - 28 - 240 ps valid delay - 10 ps local skew
+   * - ``cmm_phy_if`` to the PHY controls
+     - 823 ps
+     - 941 - 28 - 80 ps setup - 10 ps local skew
+
+The slice constraints put 612 ps of input and output delay on the slice
+ports. The top is timed with the slices' Liberty views, and flat timing across
+both levels, with extracted parasitics and the PHY model in place, is run by
+the project's flat-timing script.
+
+The SRAMs come with typical-only Liberty views. Their instances get a 10%
+derate, and each figure that rests on them (access time, setup and hold at
+their pins, power) is an estimate until the macros have views at all corners.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - consumer
+     - supply
+     - full load (estimate)
+   * - map SRAMs
+     - ``VDD``
+     - 128 x 3 mW = 384 mW
+   * - path tables
+     - ``VDD``
+     - 8 x 6 mW = 48 mW
+   * - slice standard cells
+     - ``VDD``
+     - 8 x about 20 mW = 160 mW
+   * - top standard cells
+     - ``VDD``
+     - about 20 mW
+   * - receive PHY
+     - ``VDD_PHY``
+     - 150 mW
+
+The SRAM figures are the assumed full-load values, so the drop figures below
+are estimates. ``VDD`` carries 612 mW, which is 0.87 A at the typical 0.7 V
+and 2.5 W/mm2 over the 0.24 mm2 die. A slice draws 16 x 3 + 6 + 20 = 74 mW
+over 130 x 156 um, 3.6 W/mm2, and its macro band 54 mW over about
+86.4 x 120 um, about 5 W/mm2. The PHY draws 150 mW over 60 x 180 um, which is
+13.9 W/mm2.
+
+Drop budget
+~~~~~~~~~~~
+
+The static drop limit is 2.5% per rail, and the drops of the two levels add.
+We give the slice 0.7% (4.9 mV at 0.7 V) and the top 1.8% (12.6 mV). The top
+takes the larger share because it carries the whole die's current from the
+bumps, while a slice only spreads its current from its M6 pins over a few
+microns. Each level's drop is measured by ``signoff`` and the project's IR
+script adds the two for each rail.
+
+Grids
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - level
+     - layers
+     - use
+   * - slice
+     - M1, M2
+     - rails along the cell rows
+   * - slice
+     - M5
+     - straps, crossing the SRAMs' M4 supply pins
+   * - slice
+     - M6
+     - straps, which are the slice's supply pins
+   * - top
+     - M1, M2, M5, M6
+     - the slice pattern, in the spine and the PHY strip
+   * - top
+     - M7
+     - straps over the whole core, landing on the slice M6 pins
+   * - top
+     - M8, M9
+     - ``VDD`` and ``VSS`` mesh over the core outside the PHY and its halo,
+       fed from the bumps
+   * - top
+     - M9 over the PHY
+     - ``VDD_PHY`` and ``VSS`` straps, landing on the PHY's M8 supply stripes
+
+The ``VDD`` and ``VSS`` bumps form an array of about 40 um pitch, alternating
+between the two nets, and they are the ``power.sources`` of the top run. That
+gives about 70 ``VDD`` bumps over the core. ``VDD_PHY`` has its own bumps and
+straps over the PHY.
+
+Top mesh
+~~~~~~~~
+
+M8 and M9 are sized for the macro band, which draws about 5 W/mm2, a current
+density J of 7.1 uA/um2 at 0.7 V.
+
+* With bumps on a 40 um pitch alternating ``VDD`` and ``VSS``, each ``VDD``
+  bump feeds 2 x 40 x 40 = 3,200 um2, about 23 mA in the macro band.
+* We take that area as a disc of radius b = 32 um, fed over a bump pad of
+  radius r0 = 8 um. The drop across a sheet of resistance R is then
+  ``J * R * (b^2/2 * ln(b/r0) - (b^2 - r0^2)/4)``, which is 3.3 mV for each
+  ohm per square.
+* We give the M8 and M9 mesh 8.4 mV of the top's 12.6 mV, and leave the rest
+  to the M7 straps, the vias and the lower grid of the spine. The mesh may
+  then have at most 2.5 ohm per square in each direction.
+* M8 and M9 have about 0.4 ohm per square in the sign-off extraction, so each
+  rail needs 16% of the width of each layer.
+* We plan 1.6 um straps on a 10 um pitch for each rail on M8 and M9, with
+  ``VDD`` and ``VSS`` interleaved 5 um apart. That is about three times the
+  metal of the stock ASAP7 straps (0.288 um on a 5.4 um pitch on M6, 5.3%).
+
+The M7 straps bring the current from the M8 straps down to the slice pins. An
+M7 strap collects the current of its pitch between two M8 straps of its rail,
+P = 10 um apart. With a share d of the layer's width, the drop at its
+midpoint is ``J * R * P^2 / (8 * d)``. With 0.544 um straps on a 10 um pitch
+per rail (d = 5.4%) that is about 0.7 mV.
+
+The bump pad size is assumed, and the drop depends on it through ln(b/r0).
+The top run therefore enters each bump as several source points spread over
+its pad.
+
+Slice grid
+~~~~~~~~~~
+
+The slice keeps the stock ASAP7 pattern, with 0.12 um M5 straps and 0.288 um
+M6 straps, both on a 5.4 um pitch. An M6 strap between M7 straps 10 um apart
+drops about 0.6 mV by the same formula. The M1 and M2 rails between M5 straps
+add about 0.2 mV in the standard-cell band, which draws about 3.2 uA/um2.
+Most of the 4.9 mV then remains for the vias into the SRAMs' supply pins and
+for local peaks.
+
+PHY supply
+~~~~~~~~~~
+
+The PHY draws 13.9 W/mm2, 2.8 times the macro band, and about 0.21 A if
+``VDD_PHY`` is at 0.7 V. To keep the product of current density and area per
+bump at the macro band's value, a ``VDD_PHY`` bump may feed at most
+3,200 / 2.8 = 1,150 um2. The PHY's 10,800 um2 then needs about ten
+``VDD_PHY`` bumps and as many ``VSS`` bumps, which is an alternating pattern
+on about a 24 um pitch (2 x 24 x 24 = 1,152 um2). The core pitch of 40 um
+would leave room for only three or four.
+
+Idle power
+----------
+
+Idle means that the clock runs and no map word or candidate arrives. The
+target is standard-cell power at most 15% of full load, because the trigger
+crates are budgeted for long idle stretches between fills. SRAM power is not
+part of it.
+
+In an idle slice the root gate is closed and only the free-running branch
+still toggles: the boundary valid flops, the slice reset register and the
+clock pins of the root gate and of the two boundary data gates. At the top
+the channel and station registers are gated by their valids, so only the
+trunk, the valid flops and the PHY leaf branch keep running. Idle power is
+then the leakage of all standard cells, the trunk and these few flops. Full
+load adds eight slice trees, the pipeline registers and the datapath
+switching.
+
+The ratio cannot be derived before layout. Leakage is the term that can break
+it, because it counts in both states, which is one reason to keep SLVT low.
+The figure is measured on the workload run of the testbench, full load over
+its loaded window and idle over its idle window. The idle window follows a
+short frame and a truncated packet, so that a gate held open by stale state
+would show.
+
+Threshold voltage
+-----------------
+
+* Flops and clock buffers are RVT.
+* Logic starts in RVT, and LVT and SLVT are used only where timing repair
+  needs them.
+* SLVT is kept to at most 35% of cells, counted on the routed design by the
+  project's SLVT script.
+
+Status
+------
+
+RTL freeze is not yet declared. Until it is, the sizes, budgets and power
+figures here are derived from the planned cell counts and the macro data, and
+the measured figures are kept in the runs table.

@@ -1,0 +1,58 @@
+include = "signoff/cmm_slice.limits.toml"
+design = "designs/cmm_slice.json"
+
+[files]
+synth = "build/cmm_slice/1_synth.v"
+odb = "build/cmm_slice/6_final.odb"
+gds = "build/cmm_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cmm_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cmm_slice_shift.sdc"]
+
+# Slice budget: the top side gets 65% of the period, the slice keeps 35%
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.612]
+output_ns = [0.0, 0.612]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "cmm_rx_phy"
+lef = "views/cmm_rx_phy.lef"
+lib = { slow = "views/cmm_rx_phy_ss.lib", typical = "views/cmm_rx_phy_tt.lib", fast = "views/cmm_rx_phy_ff.lib" }
+model = ["tb/cmm_rx_phy_model.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

@@ -1,0 +1,48 @@
+include = "signoff/sorell_cmm.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/sorell_cmm/1_synth.v"
+odb = "build/sorell_cmm/6_final.odb"
+gds = "build/sorell_cmm/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sorell_cmm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sorell_cmm_shift.sdc"]
+
+[[macro]]
+name = "cmm_slice"
+lef = "build/cmm_slice/views/cmm_slice.lef"
+gds = "build/cmm_slice/6_final.gds"
+lib = { slow = "build/cmm_slice/views/cmm_slice_ss.lib", typical = "build/cmm_slice/views/cmm_slice_tt.lib", fast = "build/cmm_slice/views/cmm_slice_ff.lib" }
+
+[[macro]]
+name = "cmm_rx_phy"
+lef = "views/cmm_rx_phy.lef"
+lib = { slow = "views/cmm_rx_phy_ss.lib", typical = "views/cmm_rx_phy_tt.lib", fast = "views/cmm_rx_phy_ff.lib" }
+model = ["tb/cmm_rx_phy_model.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
