@@ -19,11 +19,25 @@
     "rtl/sorell_cmm.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "sorell_cmm_tb",
-    "files": ["tb/cmm_phy_feed_pkg.sv", "model/cmm_ref_pkg.sv", "tb/sorell_cmm_tb.sv"],
+    "files": [
+      "tb/cmm_phy_feed_pkg.sv",
+      "model/cmm_ref_pkg.sv",
+      "tb/sorell_cmm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -37,14 +51,32 @@
       "+test=edges",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/cmm_ref_pkg.sv",
-  "macros": ["cmm_slice", "cmm_rx_phy", "fakeram7_128x64", "fakeram_256x128"],
+  "macros": [
+    "cmm_slice",
+    "cmm_rx_phy",
+    "fakeram7_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sorell_cmm/setup.tcl", "sdc": ["constraints/sorell_cmm_func.sdc", "constraints/sorell_cmm_shift.sdc"]},
-  "goal": {"figure": "bench_results_per_cycle", "claimed": 1.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sorell_cmm/setup.tcl",
+    "sdc": [
+      "constraints/sorell_cmm_func.sdc",
+      "constraints/sorell_cmm_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_results_per_cycle",
+    "claimed": 1.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

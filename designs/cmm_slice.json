@@ -12,8 +12,18 @@
     "rtl/cmm_slice.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "sorell_cmm_tb",
     "files": [
@@ -42,14 +52,30 @@
       "+test=edges",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/cmm_ref_pkg.sv",
-  "macros": ["fakeram7_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cmm_slice/setup.tcl", "sdc": ["constraints/cmm_slice_func.sdc", "constraints/cmm_slice_shift.sdc"]},
-  "goal": {"figure": "bench_results_per_cycle", "claimed": 1.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cmm_slice/setup.tcl",
+    "sdc": [
+      "constraints/cmm_slice_func.sdc",
+      "constraints/cmm_slice_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_results_per_cycle",
+    "claimed": 1.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
