@@ -87,6 +87,9 @@ module cmm_mapbuf #(
   wire       fill_set  = (set_state[3:2] == FILLING);
   wire       write     = data_word & filling;
 
+  // Each set is written through a constant slice. A variable-base part-select
+  // here comes out of Yosys as a select with a negative base, which Verilator
+  // wraps into range, so writes to set 1 are lost in simulation of that netlist.
   always @(posedge clk_root) begin
     if (!reset_n) begin
       set_state <= {EMPTY, EMPTY};
@@ -96,16 +99,28 @@ module cmm_mapbuf #(
       stat_short <= 8'd0;
     end else if (header) begin
       if (filling) begin
-        set_state[2*fill_set +: 2] <= EMPTY;
+        if (fill_set)
+          set_state[3:2] <= EMPTY;
+        else
+          set_state[1:0] <= EMPTY;
         if (stat_short != 8'hff)
           stat_short <= stat_short + 8'd1;
       end
-      set_state[2*event_id[0] +: 2] <= FILLING;
-      set_id[4*event_id[0] +: 4] <= event_id;
+      if (event_id[0]) begin
+        set_state[3:2] <= FILLING;
+        set_id[7:4] <= event_id;
+      end else begin
+        set_state[1:0] <= FILLING;
+        set_id[3:0] <= event_id;
+      end
       word_count <= 9'd0;
     end else if (write) begin
-      if (word_count == 9'd511)
-        set_state[2*fill_set +: 2] <= COMPLETE;
+      if (word_count == 9'd511) begin
+        if (fill_set)
+          set_state[3:2] <= COMPLETE;
+        else
+          set_state[1:0] <= COMPLETE;
+      end
       word_count <= word_count + 9'd1;
     end else if (data_word) begin
       if (stat_dropped != 8'hff)
