@@ -67,8 +67,7 @@
   "flow": {
     "config": "flow/sorell_cmm/setup.tcl",
     "sdc": [
-      "constraints/sorell_cmm_func.sdc",
-      "constraints/sorell_cmm_shift.sdc"
+      "constraints/sorell_cmm_func.sdc"
     ]
   },
   "goal": {

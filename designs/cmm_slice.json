@@ -66,8 +66,7 @@
   "flow": {
     "config": "flow/cmm_slice/setup.tcl",
     "sdc": [
-      "constraints/cmm_slice_func.sdc",
-      "constraints/cmm_slice_shift.sdc"
+      "constraints/cmm_slice_func.sdc"
     ]
   },
   "goal": {

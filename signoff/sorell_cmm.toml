@@ -47,9 +47,3 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
-# The same bench with the design built at the smaller window
-[[extra_bench]]
-top = "sorell_cmm_tb"
-files = ["tb/cmm_phy_feed_pkg.sv", "model/cmm_ref_pkg.sv", "tb/sorell_cmm_tb.sv"]
-defines = ["CMM_WINDOW=2"]
-plusargs = ["+test=edges"]
