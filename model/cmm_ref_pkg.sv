@@ -25,7 +25,6 @@ package cmm_ref_pkg;
     int        due;
     bit [95:0] data;
     bit        status;
-    bit        abandons;   // status request that closed an open packet
   } result_t;
 
   function automatic bit [7:0] saturated_increment(bit [7:0] value);
@@ -242,13 +241,10 @@ package cmm_ref_pkg;
     // CHANNEL 8
     function void channel8_word(int edge_number, bit [63:0] word);
       result_t result;
-      bit closed_packet;
 
-      closed_packet = 0;
       if (word[63:62] != KIND_DATA && packet_open) begin
         abandoned = saturated_increment(abandoned);
         packet_open = 0;
-        closed_packet = 1;
       end
 
       case (word[63:62])
@@ -260,7 +256,6 @@ package cmm_ref_pkg;
             result.due = edge_number + LATENCY;
             result.data = candidate_result(word);
             result.status = 0;
-            result.abandons = closed_packet;
             results.push_back(result);
           end
         end
@@ -286,7 +281,6 @@ package cmm_ref_pkg;
           result.due = edge_number + LATENCY;
           result.data = status_result(word);
           result.status = 1;
-          result.abandons = closed_packet;
           results.push_back(result);
         end
       endcase
@@ -421,26 +415,31 @@ package cmm_ref_pkg;
     endfunction
 
     // STATUS
+    function bit [47:0] status_payload(int selector);
+      bit [47:0] payload;
+      payload = '0;
+      if (selector < SLICES) begin
+        payload[7:0] = dropped[selector];
+        payload[15:8] = short_frames[selector];
+        payload[21:16] = {set_state[selector][0], set_event[selector][0]};
+        payload[27:22] = {set_state[selector][1], set_event[selector][1]};
+      end else if (selector == SLICES) begin
+        payload[7:0] = orphan_data;
+        payload[15:8] = abandoned;
+        payload[23:16] = bad_header;
+        payload[31:24] = bad_cand;
+        payload[40:32] = stat_lock;
+      end
+      return payload;
+    endfunction
+
     function bit [95:0] status_result(bit [63:0] word);
       bit [95:0] result;
-      int selector;
-      selector = word[61:58];
       result = '0;
       result[95] = 1;
       result[93:90] = word[61:58];
       result[71:56] = word[39:24];
-      if (selector < SLICES) begin
-        result[7:0] = dropped[selector];
-        result[15:8] = short_frames[selector];
-        result[21:16] = {set_state[selector][0], set_event[selector][0]};
-        result[27:22] = {set_state[selector][1], set_event[selector][1]};
-      end else if (selector == SLICES) begin
-        result[7:0] = orphan_data;
-        result[15:8] = abandoned;
-        result[23:16] = bad_header;
-        result[31:24] = bad_cand;
-        result[40:32] = stat_lock;
-      end
+      result[47:0] = status_payload(word[61:58]);
       return result;
     endfunction
 

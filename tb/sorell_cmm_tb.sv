@@ -18,6 +18,7 @@ module sorell_cmm_tb;
     localparam int STYLE_UNIFORM = 0;    // every tower EM 1, hadronic 2
     localparam int STYLE_MIP = 1;        // towers 0 to 63
     localparam int STYLE_FULL = 2;       // towers 0 to 255
+    localparam int STYLE_HOT = 3;        // towers 192 to 255, so that sums reach bit 11
 
     int         window;
     bit [63:0]  random_state;
@@ -37,6 +38,7 @@ module sorell_cmm_tb;
     int         intent_map_miss [$]; // -1 for either value
     int         intent_path_miss [$];
     int         intent_veto [$];
+    int         intent_mip [$];      // {mip1, mip2}, -1 for any
 
     // workload marks
     int         load_start;
@@ -57,13 +59,15 @@ module sorell_cmm_tb;
       idle_end = -1;
     endfunction
 
-    function void intend(int e, string name, int result, int map_miss = -1, int path_miss = -1, int veto = -1);
+    function void intend(int e, string name, int result, int map_miss = -1, int path_miss = -1, int veto = -1,
+                         int mip = -1);
       intent_launch.push_back(e);
       intent_name.push_back(name);
       intent_result.push_back(result);
       intent_map_miss.push_back(map_miss);
       intent_path_miss.push_back(path_miss);
       intent_veto.push_back(veto);
+      intent_mip.push_back(mip);
     endfunction
 
     // RANDOM NUMBERS
@@ -148,6 +152,7 @@ module sorell_cmm_tb;
       case (style)
         STYLE_UNIFORM: word = 64'h0201_0201_0201_0201;
         STYLE_MIP:     word = {random32(), random32()} & 64'h3f3f_3f3f_3f3f_3f3f;
+        STYLE_HOT:     word = {random32(), random32()} | 64'hc0c0_c0c0_c0c0_c0c0;
         default:       word = {random32(), random32()};
       endcase
       return word;
@@ -169,6 +174,19 @@ module sorell_cmm_tb;
       return map_words(channel, e + 1, count, gap_percent, style);
     endfunction
 
+    // The same full frame on every map channel.
+    function int map_frame_everywhere(int e, bit [3:0] event_id, int style);
+      bit [63:0] word;
+      for (int channel = 0; channel < 8; channel++)
+        put_word(channel, e, 1, {53'd0, 3'(channel), 4'd0, event_id});
+      for (int n = 1; n <= 512; n++) begin
+        word = map_content(style);
+        for (int channel = 0; channel < 8; channel++)
+          put_word(channel, e + n, 0, word);
+      end
+      return e + 513;
+    endfunction
+
     // CHANNEL 8 STIMULUS
     function int next_tag();
       tag_counter++;
@@ -187,11 +205,12 @@ module sorell_cmm_tb;
       return put_candidate(e, event_id, phi, {index[3:0], 2'(random32())}, index[6:4], index[7]);
     endfunction
 
-    function int put_entry(int e, bit [7:0] mask, bit [7:0] index, bit valid, bit [51:0] record1, bit [51:0] record2);
+    function int put_entry(int e, bit [7:0] mask, bit [7:0] index, bit valid, bit [51:0] record1, bit [51:0] record2,
+                           int gap = 0);
       put_word(8, e, 0, header_word(TARGET_PATH, mask, index));
       put_word(8, e + 1, 0, data_word({9'(random32()), valid, record1}));
-      put_word(8, e + 2, 0, data_word({10'(random32()), record2}));
-      return e + 3;
+      put_word(8, e + 2 + gap, 0, data_word({10'(random32()), record2}));
+      return e + 3 + gap;
     endfunction
 
     function int put_thresholds(int e, bit [7:0] mask, int em, int had);
@@ -225,6 +244,58 @@ module sorell_cmm_tb;
 
     function bit [51:0] wide_record(int eta_offset, int phi_offset);
       return crossing_record(eta_offset, phi_offset, 0, 1023, 0, 1023);
+    endfunction
+
+    // BOUNDS AND THRESHOLDS NEXT TO A SUM
+    // A value from low to high, clipped to 0 to top, whose bit k is b, or -1.
+    function int value_with_bit(int low, int high, int top, int k, bit b);
+      int values[$];
+      if (low < 0) low = 0;
+      if (high > top) high = top;
+      for (int v = low; v <= high; v++)
+        if (v[k] == b) values.push_back(v);
+      return values.size() > 0 ? values[random_range(0, values.size() - 1)] : -1;
+    endfunction
+
+    // Bounds {EM low, EM high, hadronic low, hadronic high} of one crossing with
+    // sums em and had, placed so that a change of bit k in a chosen bound flips
+    // the crossing's mip. Kinds 0 and 1 pass two bounds by less than 2^k, kinds 2
+    // to 5 fail one bound by at most 2^k. The other bounds pass by any margin.
+    function bit bounds_at_sums(int kind, int k, int em, int had, output int bound[4]);
+      int size;
+      size = 1 << k;
+      foreach (bound[i]) bound[i] = -1;
+      if (em > 1023 || had > 1023) return 0;
+      bound[0] = random_range(0, em);
+      bound[1] = random_range(em, 1023);
+      bound[2] = random_range(0, had);
+      bound[3] = random_range(had, 1023);
+      case (kind)
+        0: begin
+          bound[0] = value_with_bit(em - size + 1, em, 1023, k, 0);
+          bound[3] = value_with_bit(had, had + size - 1, 1023, k, 1);
+        end
+        1: begin
+          bound[1] = value_with_bit(em, em + size - 1, 1023, k, 1);
+          bound[2] = value_with_bit(had - size + 1, had, 1023, k, 0);
+        end
+        2: bound[0] = value_with_bit(em + 1, em + size, 1023, k, 1);
+        3: bound[1] = value_with_bit(em - size, em - 1, 1023, k, 0);
+        4: bound[2] = value_with_bit(had + 1, had + size, 1023, k, 1);
+        default: bound[3] = value_with_bit(had - size, had - 1, 1023, k, 0);
+      endcase
+      return bound[0] >= 0 && bound[1] >= 0 && bound[2] >= 0 && bound[3] >= 0;
+    endfunction
+
+    // A crossing tower and its window's sums in a set that holds the same map in
+    // every slice. The window is on the map, or with over_edge it may also be
+    // cut by a map edge, which gives smaller sums.
+    function void window_at(cmm_ref_model guide, int set, bit over_edge, output int eta, output int column,
+                            output int em, output int had);
+      bit off_map;
+      eta = over_edge ? random_range(-1, 64) : random_range(window == 3 ? 1 : 0, 62);
+      column = over_edge ? random_range(-1, 32) : random_range(window == 3 ? 1 : 0, 30);
+      guide.window_sums(0, set, eta, column, off_map, em, had);
     endfunction
 
     // Pool of distinct path-table indices.
@@ -522,6 +593,17 @@ module sorell_cmm_tb;
       e = phase_end + 20 + QUIET + 2;
       for (int selector = 0; selector <= 15; selector++)
         e = put_status(e, 4'(selector)) + QUIET + 2;
+
+      // short and dropped up to saturation on every slice
+      start = e;
+      for (int channel = 0; channel < 8; channel++) begin
+        for (int i = 0; i < 260; i++)
+          put_word(channel, start + i, 1, 64'(i % 16));
+        e = map_words(channel, start + 260, 512 + 300, 0, STYLE_MIP);
+      end
+      e += QUIET + 2;
+      for (int selector = 0; selector < 8; selector++)
+        e = put_status(e, 4'(selector)) + QUIET + 2;
     endfunction
 
     // PACKETS
@@ -531,15 +613,20 @@ module sorell_cmm_tb;
       int pool[$];
       bit [7:0] index;
       int frame_end;
+      bit [8:0] lane_patterns[$];
 
       e = power_on_reset(7);
       start = e;
+      lane_patterns = '{9'h1df, 9'h1aa, 9'h155};
       for (int channel = 0; channel < 8; channel++)
         void'(map_frame(channel, start, 0, 512, 0, STYLE_MIP));
       pick_indices(24, pool);
       e = start + 513;
 
-      // orphans, truncated packets and interruptions
+      // Orphans, truncated packets and interruptions. The top sends a slice the
+      // words of a packet only in order, header first, so the slice's clearing of
+      // its staged header on a candidate or a last word cannot show at the top
+      // ports, and no case here aims at it.
       e = put_word_at(e, data_word(62'(random32())));
       e = put_word_at(e, data_word(62'(random32())));
       index = 8'(pool[0]);
@@ -647,9 +734,11 @@ module sorell_cmm_tb;
       e = put_status(e + QUIET + 2, 2) + QUIET + 2;
       e = put_status(e, 8) + QUIET + 2;
 
-      // stat_lock with a lane off
-      e = put_controls(e, 9'h1df, 4'd7);
-      e = put_status(e + QUIET + 2, 8) + QUIET + 2;
+      // stat_lock with lanes off, each map lane at least once
+      foreach (lane_patterns[i]) begin
+        e = put_controls(e, lane_patterns[i], 4'(7 + i));
+        e = put_status(e + QUIET + 2, 8) + QUIET + 2;
+      end
       e = put_controls(e, 9'h1ff, 4'd0);
       e += QUIET + 2;
 
@@ -673,6 +762,20 @@ module sorell_cmm_tb;
       intend(e, "lane 8 on again after reset", 1, 1, 1);
       e = put_candidate_for(e, 0, 0, 8'(pool[2]));
       e = put_status(e + QUIET + 2, 8) + QUIET + 2;
+
+      // every entry of every slice, unwritten after the reset and then written
+      for (int i = 0; i < 256; i++)
+        for (int s = 0; s < 8; s++) begin
+          intend(e, "entry unwritten after reset", 1, 1, 1);
+          e = put_candidate_for(e, 0, s, 8'(i));
+        end
+      for (int i = 0; i < 256; i++)
+        e = put_entry(e, 8'hff, 8'(i), 1, wide_record(0, 0), wide_record(0, 0));
+      for (int i = 0; i < 256; i++)
+        for (int s = 0; s < 8; s++) begin
+          intend(e, "entry written", 1, 1, 0);
+          e = put_candidate_for(e, 0, s, 8'(i));
+        end
     endfunction
 
     function int put_word_at(int e, bit [63:0] word);
@@ -779,6 +882,23 @@ module sorell_cmm_tb;
       int eta;
       int found;
       int phi;
+      int frame_end;
+      cmm_ref_model guide;
+      int pt_bin;
+      bit charge;
+      int tries;
+      int bound [4];
+      bit [51:0] record [2];
+      int tower_eta [2];
+      int tower_column [2];
+      int em [2];
+      int had [2];
+      int lead;
+      int em_threshold;
+      int had_threshold;
+      int start;
+      int guided;
+      int hot_event;
 
       eta_list = '{-3, -2, -1, 0, 1, 2, 31, 61, 62, 63, 64, 65};
       column_list = '{-2, -1, 0, 1, 2, 16, 29, 30, 31, 32, 33};
@@ -827,6 +947,7 @@ module sorell_cmm_tb;
       e = power_on_reset(5);
       for (int channel = 0; channel < 8; channel++)
         void'(map_frame(channel, e, 0, 512, 0, channel % 2 ? STYLE_FULL : STYLE_MIP));
+      frame_end = map_frame_everywhere(e + 513, 1, STYLE_MIP);
       for (int i = 0; i < count; i++)
         e = put_entry(e, 8'hff, 8'(entry_index[i]), 1,
                       crossing_record(eta1[i] - entry_eta[i], column1[i] - 16, random_range(0, 200), random_range(200, 1023),
@@ -857,6 +978,107 @@ module sorell_cmm_tb;
         e = put_candidate(e, 0, 30 * s + 29, random_range(0, 3), 0, 0);
         e = put_candidate(e, 0, 30 * s, random_range(4, 7), 0, 0);
         e = put_candidate(e, 0, 30 * s + 29, random_range(60, 63), 0, 0);
+      end
+
+      // bounds next to the sums, every bound bit in both directions
+      if (e < frame_end) e = frame_end;
+      guide = new(window);
+      for (int g = 1; g < e; g++)
+        guide.step(g, schedule_rst_n[g], schedule_valid[g], schedule_sof[g], schedule_data[g]);
+      guided = e;
+      start = e;
+      for (int k = 0; k < 10; k++)
+        for (int kind = 0; kind < 6; kind++) begin
+          eta = random_range(32, 35);
+          pt_bin = random_range(0, 7);
+          charge = random32() >= 32'h8000_0000;
+          for (int crossing = 0; crossing < 2; crossing++) begin
+            for (tries = 0; tries < 400; tries++) begin
+              window_at(guide, 1, 0, tower_eta[crossing], tower_column[crossing], em[crossing], had[crossing]);
+              if (tower_eta[crossing] - eta >= -32 && bounds_at_sums(kind, k, em[crossing], had[crossing], bound))
+                break;
+            end
+            if (tries == 400) begin
+              stimulus_errors++;
+              $display("stimulus: no window for bound bit %0d, kind %0d", k, kind);
+              return;
+            end
+            record[crossing] = crossing_record(tower_eta[crossing] - eta, tower_column[crossing] - 16,
+                                               bound[0], bound[1], bound[2], bound[3]);
+          end
+          e = put_entry(e, 8'hff, path_index(charge, 3'(pt_bin), 6'(eta)), 1, record[0], record[1], random_range(1, 3));
+          for (int s = 0; s < 8; s++) begin
+            intend(e, $sformatf("bound bit %0d, kind %0d", k, kind), 1, 0, 0, 0, kind < 2 ? 3 : 0);
+            e = put_candidate(e, 1, 30 * s + 15, eta, pt_bin, charge);
+          end
+        end
+
+      // Hot frames into set 0 keep every slice clocked through the gaps inside the
+      // entry packets above, where a slice holds the first data word.
+      hot_event = 2;
+      start = map_frame_everywhere(start, 4'(hot_event), STYLE_HOT);
+      while (start < e) begin
+        hot_event += 2;
+        start = map_frame_everywhere(start, 4'(hot_event), STYLE_HOT);
+      end
+      for (int g = guided; g < start; g++)
+        guide.step(g, schedule_rst_n[g], schedule_valid[g], schedule_sof[g], schedule_data[g]);
+      e = start;
+
+      // thresholds next to the larger sum of the hot map, which alternates between
+      // the crossings
+      for (int k = 0; k < 12; k++)
+        for (int kind = 0; kind < 3; kind++) begin
+          eta = random_range(32, 35);
+          pt_bin = random_range(0, 7);
+          charge = random32() >= 32'h8000_0000;
+          lead = (k + kind) % 2;
+          for (tries = 0; tries < 400; tries++) begin
+            for (int crossing = 0; crossing < 2; crossing++)
+              window_at(guide, 0, 1, tower_eta[crossing], tower_column[crossing], em[crossing], had[crossing]);
+            if (tower_eta[0] - eta < -32 || tower_eta[1] - eta < -32 || tower_eta[0] - eta > 31 || tower_eta[1] - eta > 31)
+              continue;
+            if (em[lead] <= em[1 - lead] || had[lead] <= had[1 - lead]) continue;
+            em_threshold = value_with_bit(em[lead], em[lead] + (1 << k) - 1, 4095, k, 1);
+            had_threshold = value_with_bit(had[lead], had[lead] + (1 << k) - 1, 4095, k, 1);
+            if (kind == 1)
+              em_threshold = value_with_bit(em[1 - lead] > em[lead] - (1 << k) ? em[1 - lead] : em[lead] - (1 << k),
+                                            em[lead] - 1, 4095, k, 0);
+            if (kind == 2)
+              had_threshold = value_with_bit(had[1 - lead] > had[lead] - (1 << k) ? had[1 - lead] : had[lead] - (1 << k),
+                                             had[lead] - 1, 4095, k, 0);
+            if (em_threshold >= 0 && had_threshold >= 0) break;
+          end
+          if (tries == 400) begin
+            stimulus_errors++;
+            $display("stimulus: no windows for threshold bit %0d, kind %0d", k, kind);
+            return;
+          end
+          e = put_entry(e, 8'hff, path_index(charge, 3'(pt_bin), 6'(eta)), 1,
+                        wide_record(tower_eta[0] - eta, tower_column[0] - 16),
+                        wide_record(tower_eta[1] - eta, tower_column[1] - 16));
+          e = put_thresholds(e, 8'hff, em_threshold, had_threshold);
+          for (int s = 0; s < 8; s++) begin
+            intend(e, $sformatf("threshold bit %0d, kind %0d", k, kind), 1, 0, 0, kind > 0);
+            e = put_candidate(e, 4'(hot_event), 30 * s + 15, eta, pt_bin, charge);
+          end
+        end
+
+      // Misses with entries whose low bounds are 0, so that a window on the map
+      // would pass, and with windows off the map. Set 1 holds event 1, not 5.
+      e = put_thresholds(e, 8'hff, 4095, 4095);
+      e = put_entry(e, 8'hff, path_index(0, 1, 32), 1, wide_record(0, 0), wide_record(1, 1));
+      e = put_entry(e, 8'hff, path_index(1, 1, 32), 1, wide_record(0, 15), wide_record(31, -16));
+      e = put_entry(e, 8'hff, path_index(0, 2, 32), 0, wide_record(0, 0), wide_record(-1, 1));
+      for (int s = 0; s < 8; s++) begin
+        intend(e, "map_miss, windows on the map", 1, 1, 0, 0, 0);
+        e = put_candidate(e, 5, 30 * s + 15, random_range(32, 35), 1, 0);
+        intend(e, "map_miss, windows off the map", 1, 1, 0, 0, 0);
+        e = put_candidate(e, 5, 30 * s + 15, random_range(32, 35), 1, 1);
+        intend(e, "path_miss, windows on the map", 1, 0, 1, 0, 0);
+        e = put_candidate(e, 1, 30 * s + 15, random_range(32, 35), 2, 0);
+        intend(e, "windows off the map", 1, 0, 0, 0, 0);
+        e = put_candidate(e, 1, 30 * s + 15, random_range(32, 35), 1, 1);
       end
     endfunction
 
@@ -1009,6 +1231,7 @@ module sorell_cmm_tb;
   bit [95:0]  expect_data   [];
   bit [95:0]  expect_mask   [];
   int         expect_launch [];
+  bit         expect_status [];
   bit [8:0]   expect_lane   [];
   bit [3:0]   expect_eq     [];
   int         pending_launch [$];
@@ -1045,19 +1268,104 @@ module sorell_cmm_tb;
     return junk_state;
   endfunction
 
-  // EXPECTED RESULTS
-  function automatic bit quiet_around(int launch);
-    for (int e = launch - cmm_stimulus::QUIET; e <= launch + cmm_stimulus::QUIET; e++) begin
-      if (e < 0 || e >= stimulus.schedule_valid.size()) continue;
-      if (e == launch) begin
-        if (stimulus.schedule_valid[e][7:0] != 0) return 0;
-      end else if (stimulus.schedule_valid[e] != 0) begin
-        return 0;
-      end
+  // STATUS PAYLOADS
+  // A word launched within QUIET edges of a request may or may not be counted in
+  // it, so a counter must lie between the values that it takes in that window, and
+  // a set or stat_lock field must equal one of them. A field that no word in the
+  // window changes is exact.
+  bit [47:0]  status_history [];   // model payloads after each edge, nine selectors an edge
+
+  function automatic bit status_field(int selector, int field, output string name, output int low,
+                                      output int width, output bit counter);
+    name = "";
+    low = 0;
+    width = 0;
+    counter = 0;
+    if (selector < 8) begin
+      case (field)
+        0: begin name = "dropped"; low = 0; width = 8; counter = 1; end
+        1: begin name = "short"; low = 8; width = 8; counter = 1; end
+        2: begin name = "set 0"; low = 16; width = 6; end
+        3: begin name = "set 1"; low = 22; width = 6; end
+        default: return 0;
+      endcase
+    end else if (selector == 8) begin
+      case (field)
+        0: begin name = "orphan_data"; low = 0; width = 8; counter = 1; end
+        1: begin name = "abandoned"; low = 8; width = 8; counter = 1; end
+        2: begin name = "bad_header"; low = 16; width = 8; counter = 1; end
+        3: begin name = "bad_cand"; low = 24; width = 8; counter = 1; end
+        4: begin name = "stat_lock"; low = 32; width = 9; end
+        default: return 0;
+      endcase
+    end else begin
+      return 0;
     end
     return 1;
   endfunction
 
+  function automatic bit [47:0] status_field_bits(int selector);
+    string name;
+    int low;
+    int width;
+    bit counter;
+    bit [47:0] bits;
+    bits = '0;
+    for (int field = 0; field < 8; field++) begin
+      if (!status_field(selector, field, name, low, width, counter)) break;
+      bits |= ((48'd1 << width) - 48'd1) << low;
+    end
+    return bits;
+  endfunction
+
+  // Returns 1 when no field changes in the window. With judge set, a field of
+  // got that the window does not allow is a mismatch.
+  function automatic bit status_window(int launch, int selector, bit judge, bit [47:0] got);
+    string name;
+    int low;
+    int width;
+    bit counter;
+    int first;
+    int last;
+    int value;
+    int held;
+    int least;
+    int most;
+    bit seen;
+    bit exact;
+    string held_values;
+    exact = 1;
+    first = launch - cmm_stimulus::QUIET - 1;
+    if (first < 1) first = 1;
+    last = launch + cmm_stimulus::QUIET;
+    if (last > last_edge) last = last_edge;
+    for (int field = 0; field < 8; field++) begin
+      if (!status_field(selector, field, name, low, width, counter)) break;
+      value = int'((got >> low) & ((48'd1 << width) - 48'd1));
+      least = 1 << width;
+      most = -1;
+      seen = 0;
+      held_values = "";
+      for (int e = first; e <= last; e++) begin
+        held = int'((status_history[e * 9 + selector] >> low) & ((48'd1 << width) - 48'd1));
+        if (e == first || held != int'((status_history[(e - 1) * 9 + selector] >> low) & ((48'd1 << width) - 48'd1)))
+          held_values = {held_values, $sformatf(" %0h", held)};
+        if (held < least) least = held;
+        if (held > most) most = held;
+        if (held == value) seen = 1;
+      end
+      if (least != most) exact = 0;
+      if (judge && counter && (value < least || value > most))
+        fail($sformatf("status launched at edge %0d, selector %0d: %s %0d, expected %0d to %0d", launch, selector,
+                       name, value, least, most));
+      else if (judge && !counter && !seen)
+        fail($sformatf("status launched at edge %0d, selector %0d: %s %0h, expected one of%s", launch, selector,
+                       name, value, held_values));
+    end
+    return exact;
+  endfunction
+
+  // EXPECTED RESULTS
   function automatic void check_intent(int i);
     int launch;
     bit [95:0] data;
@@ -1071,7 +1379,8 @@ module sorell_cmm_tb;
       wrong = stimulus.intent_result[i] != 1
               || (stimulus.intent_map_miss[i] >= 0 && data[53] != 1'(stimulus.intent_map_miss[i]))
               || (stimulus.intent_path_miss[i] >= 0 && data[52] != 1'(stimulus.intent_path_miss[i]))
-              || (stimulus.intent_veto[i] >= 0 && data[94] != 1'(stimulus.intent_veto[i]));
+              || (stimulus.intent_veto[i] >= 0 && data[94] != 1'(stimulus.intent_veto[i]))
+              || (stimulus.intent_mip[i] >= 0 && data[49:48] != 2'(stimulus.intent_mip[i]));
     end
     intents_checked++;
     if (wrong) begin
@@ -1093,6 +1402,8 @@ module sorell_cmm_tb;
     expect_data = new[last_edge + 2];
     expect_mask = new[last_edge + 2];
     expect_launch = new[last_edge + 2];
+    expect_status = new[last_edge + 2];
+    status_history = new[(last_edge + 1) * 9];
     expect_lane = new[last_edge + 2];
     expect_eq = new[last_edge + 2];
     foreach (expect_valid[e]) begin
@@ -1100,6 +1411,7 @@ module sorell_cmm_tb;
       expect_data[e] = '0;
       expect_mask[e] = '1;
       expect_launch[e] = -1;
+      expect_status[e] = 0;
       expect_lane[e] = '0;
       expect_eq[e] = '0;
     end
@@ -1108,6 +1420,8 @@ module sorell_cmm_tb;
       model.step(e, stimulus.schedule_rst_n[e], stimulus.schedule_valid[e], stimulus.schedule_sof[e], stimulus.schedule_data[e]);
       expect_lane[e] = model.lane_en;
       expect_eq[e] = model.eq_boost;
+      for (int selector = 0; selector < 9; selector++)
+        status_history[e * 9 + selector] = model.status_payload(selector);
     end
 
     judge_from = 1;
@@ -1137,12 +1451,10 @@ module sorell_cmm_tb;
       results_expected++;
       if (model.results[i].status) begin
         selector = model.results[i].data[93:90];
-        if (!model.results[i].abandons && quiet_around(model.results[i].launch))
+        expect_status[due] = 1;
+        expect_mask[due][47:0] = ~status_field_bits(selector);
+        if (status_window(model.results[i].launch, selector, 0, '0))
           status_exact++;
-        else if (selector < 8)
-          expect_mask[due][27:0] = '0;
-        else if (selector == 8)
-          expect_mask[due][40:0] = '0;
       end
     end
   endfunction
@@ -1241,6 +1553,8 @@ module sorell_cmm_tb;
       else if ($isunknown(result_data) || ((result_data ^ expect_data[e]) & expect_mask[e]) != 0)
         fail($sformatf("edge %0d, launched %0d:%s", e, expect_launch[e],
                        field_report(result_data, expect_data[e], expect_mask[e])));
+      else if (expect_status[e])
+        void'(status_window(expect_launch[e], expect_data[e][93:90], 1, result_data[47:0]));
     end else begin
       if (result_valid !== 1'b0)
         fail($sformatf("edge %0d: result %h where none is due", e, result_data));
