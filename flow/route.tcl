@@ -1,0 +1,32 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+load_stage 4_cts $cts(corners)
+set_propagated_clock [all_clocks]
+
+# LAYERS
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/5_route_congestion.rpt
+estimate_parasitics -global_routing
+
+# REPAIR ON ROUTED PARASITICS
+with_test_enable_free {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $cts(hold_margin)
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage 5_groute
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $route(end_iterations) -verbose 1
+save_stage 5_route

@@ -1,0 +1,111 @@
+# DESIGN
+# The slices and the PHY are macros at this level, so only the top's own
+# modules are read.
+set design sorell_cmm
+set rtl_files {
+  rtl/cmm_clock_gate.v
+  rtl/cmm_reset.v
+  rtl/cmm_phy_if.v
+  rtl/cmm_distrib.v
+  rtl/cmm_cfg.v
+  rtl/cmm_merge.v
+  rtl/sorell_cmm.v
+}
+set rtl_defines {}
+set test_enable_ports {scan_en}
+
+# MACROS
+# SLICE_VIEWS may point at trial views while no slice abstract exists yet.
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/cmm_slice/views"}]
+set macros {cmm_slice cmm_rx_phy}
+set macro_lefs [list $slice_views/cmm_slice.lef views/cmm_rx_phy.lef]
+set corner_macro_libs [dict create \
+  slow [list $slice_views/cmm_slice_ss.lib views/cmm_rx_phy_ss.lib] \
+  typical [list $slice_views/cmm_slice_tt.lib views/cmm_rx_phy_tt.lib] \
+  fast [list $slice_views/cmm_slice_ff.lib views/cmm_rx_phy_ff.lib]]
+set macro_libs [dict get $corner_macro_libs slow]
+
+# CONSTRAINTS
+set sdc_files {func constraints/sorell_cmm_func.sdc shift constraints/sorell_cmm_shift.sdc}
+set main_mode func
+
+# SYNTHESIS
+set synth(vts) {RVT}
+set synth(macro_libs) {views/cmm_rx_phy_ss.lib}
+set synth(port_files) {rtl/cmm_slice.v}
+set synth(period) 941
+
+# FLOORPLAN
+# The die follows the views (see floorplan.tcl). The common stage still sizes
+# a first outline from the area, which only its report uses.
+set floorplan(utilisation) 0.75
+set floorplan(aspect) 0.53
+set floorplan(core_margin) 1.08
+set floorplan(width_grid) 0.432
+set floorplan(height_grid) 2.16
+set floorplan(hold_macros) {}            ;# no SRAM at this level
+set floorplan(sram_hold_buffers) 0
+set floorplan(scan_hold_share) 0.33
+set floorplan(flops_per_tree_buffer) 16
+set floorplan(tree_buffer) BUFx12
+set floorplan(macro_halo) 0.0             ;# rows are cut around the macros by floorplan.tcl
+set floorplan(column_grid) 0.432          ;# slice pins on M5 tracks, origins on sites
+set floorplan(spine) 40.5
+set floorplan(phy_halo) 10.0
+set floorplan(phy_strip) 24.0
+set floorplan(channel) 10.0
+set floorplan(channel_limit) 12.0
+set floorplan(east_room) 16.0
+set floorplan(row_min_width) 2.16
+set floorplan(pin_slot) 0.26
+
+# POWER GRID
+set pdn(rail_width) 0.018
+set pdn(m5_width) 0.12
+set pdn(m5_pitch) 2.7
+set pdn(m6_width) 0.288
+set pdn(m6_pitch) 5.4
+set pdn(m7_width) 0.544
+set pdn(m7_spacing) 0.256
+set pdn(m7_pitch) 5.4
+set pdn(m7_slice_pitch) 2.7
+set pdn(m7_offset) 1.0
+set pdn(mesh_width) 2.0
+set pdn(mesh_spacing) 1.2
+set pdn(mesh_pitch) 6.4
+set pdn(mesh_offset) 2.0
+set pdn(phy_pitch) 6.4
+set pdn(phy_offset) 2.0
+set pdn(phy_halo) {0 10 0 10}
+set pdn(v6_cut_pitch) 0.078
+set pdn(v8_cut_pitch) 0.114
+set pdn(bump_pitch) 40.0
+set pdn(bump_pad) 16.0
+set pdn(phy_bump_pitch) 20.0
+set pdn(phy_bump_pad) 12.0
+set pdn(bump_file) flow/sorell_cmm/bumps.toml
+
+# PLACEMENT
+# Top chains are 24 to 26, which the common stitcher cannot address yet, so
+# no top chain is stitched.
+set place(corners) {slow}
+set place(density) 0.5
+set place(scan_chains) 0
+set place(scan_column) 8.64
+set place(lockup) DLLx1
+set place(wns_target) -47
+
+# CLOCK TREE
+set cts(corners) {slow fast}
+set cts(buffers) {BUFx4 BUFx8 BUFx12}
+set cts(hold_margin) 10
+set cts(delay_buffer) BUFx4
+set cts(slice_latency) 300               ;# ps, mean slice register clock behind its pin at SS
+set cts(balance_tolerance) 10
+set cts(delay_limit) 40
+set cts(repeater_distance) 80.0
+
+# ROUTING
+set route(signal_layers) M2-M7
+set route(clock_layers) M4-M7
+set route(adjustment) 0.25
