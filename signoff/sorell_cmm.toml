@@ -1,4 +1,4 @@
-include = "signoff/sorell_cmm.limits.toml"
+include = ["signoff/sorell_cmm.limits.toml", "flow/sorell_cmm/bumps.toml"]
 design = "design.json"
 patience = 4
 
