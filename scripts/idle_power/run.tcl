@@ -32,33 +32,52 @@ proc read_json {path} {
 # ACTIVITY
 # Verilator's SAIF counts the time before $dumpvars as T0 and into DURATION,
 # so both are reduced by the window start. T0, T1 and the toggle counts then
-# cover the window alone, which is checked on every net.
+# cover the window alone, which is checked on every net. The bench's class
+# package comes out as a second root, which OpenSTA refuses, so every root but
+# the harness is dropped.
 proc window_saif {raw saif start_ns end_ns} {
   set start [expr {round($start_ns * 1000)}]
   set input [open $raw]
   set output [open $saif w]
   set nets 0
+  set depth 0
+  set skipping 0
   while {[gets $input line] >= 0} {
-    if {[scan $line { (%s (T0 %d) (T1 %d) (TZ %d) (TX %d) (TB %d) (TC %d))} name t0 t1 tz tx tb tc] == 7} {
-      set t0 [expr {$t0 - $start}]
-      if {![info exists duration] || $t0 < 0 || $t0 + $t1 + $tz + $tx != $duration} {
-        error "$raw: the times of a net do not add up to the window: $line"
+    set trimmed [string trim $line]
+    if {[regexp {^\((SAIFILE|INSTANCE|NET)\M} $trimmed -> kind]} {
+      incr depth
+      if {$kind eq "INSTANCE" && $depth == 2 && [lindex $trimmed 1] ne "idle_power_harness"} {
+        set skipping 1
       }
-      set line "   ($name (T0 $t0) (T1 $t1) (TZ $tz) (TX $tx) (TB $tb) (TC $tc))"
-      incr nets
-    } elseif {[scan $line {(DURATION %d)} total] == 1} {
-      if {abs($total - round($end_ns * 1000)) > 1} {
-        error "$raw: DURATION $total does not end the window $start_ns to $end_ns ns"
-      }
-      set duration [expr {$total - $start}]
-      set line "(DURATION $duration)"
     }
-    puts $output $line
+    if {!$skipping} {
+      if {[scan $line { (%s (T0 %d) (T1 %d) (TZ %d) (TX %d) (TB %d) (TC %d))} name t0 t1 tz tx tb tc] == 7} {
+        set t0 [expr {$t0 - $start}]
+        if {![info exists duration] || $t0 < 0 || $t0 + $t1 + $tz + $tx != $duration} {
+          error "$raw: the times of a net do not add up to the window: $line"
+        }
+        set line "   ($name (T0 $t0) (T1 $t1) (TZ $tz) (TX $tx) (TB $tb) (TC $tc))"
+        incr nets
+      } elseif {[scan $line {(DURATION %d)} total] == 1} {
+        if {abs($total - round($end_ns * 1000)) > 1} {
+          error "$raw: DURATION $total does not end the window $start_ns to $end_ns ns"
+        }
+        set duration [expr {$total - $start}]
+        set line "(DURATION $duration)"
+      }
+      puts $output $line
+    }
+    if {$trimmed eq ")"} {
+      incr depth -1
+      if {$depth == 1} {
+        set skipping 0
+      }
+    }
   }
   close $input
   close $output
-  if {$nets == 0} {
-    error "$raw holds no net"
+  if {$depth != 0 || $nets == 0} {
+    error "$raw is cut short or holds no net"
   }
 }
 
