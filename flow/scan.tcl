@@ -139,5 +139,9 @@ proc connect_output {net port} {
       if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
     }
     odb::dbNet_destroy $old
+  } elseif {[$old getName] eq $port} {
+    # The tie net still holds other constant outputs. It must not keep the
+    # port's name, or the written netlist ties those outputs to the chain end.
+    $old rename ${port}_tie
   }
 }
