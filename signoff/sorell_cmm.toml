@@ -19,7 +19,7 @@ sdc = ["constraints/sorell_cmm_shift.sdc"]
 name = "cmm_slice"
 lef = "build/cmm_slice/views/cmm_slice.lef"
 gds = "build/cmm_slice/6_final.gds"
-lib = { slow = "build/cmm_slice/views/cmm_slice_ss.lib", typical = "build/cmm_slice/views/cmm_slice_tt.lib", fast = "build/cmm_slice/views/cmm_slice_ff.lib" }
+lib = { slow = "build/cmm_slice/views/cmm_slice_slow.lib", typical = "build/cmm_slice/views/cmm_slice_typical.lib", fast = "build/cmm_slice/views/cmm_slice_fast.lib" }
 
 [[macro]]
 name = "cmm_rx_phy"

@@ -20,9 +20,9 @@ set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : 
 set macros {cmm_slice cmm_rx_phy}
 set macro_lefs [list $slice_views/cmm_slice.lef views/cmm_rx_phy.lef]
 set corner_macro_libs [dict create \
-  slow [list $slice_views/cmm_slice_ss.lib views/cmm_rx_phy_ss.lib] \
-  typical [list $slice_views/cmm_slice_tt.lib views/cmm_rx_phy_tt.lib] \
-  fast [list $slice_views/cmm_slice_ff.lib views/cmm_rx_phy_ff.lib]]
+  slow [list $slice_views/cmm_slice_slow.lib views/cmm_rx_phy_ss.lib] \
+  typical [list $slice_views/cmm_slice_typical.lib views/cmm_rx_phy_tt.lib] \
+  fast [list $slice_views/cmm_slice_fast.lib views/cmm_rx_phy_ff.lib]]
 set macro_libs [dict get $corner_macro_libs slow]
 
 # CONSTRAINTS
