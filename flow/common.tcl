@@ -106,13 +106,15 @@ proc report_stage {name} {
   close $handle
 }
 
-# Share of each threshold flavour among the standard cells, taps aside.
+# Share of each threshold flavour among the standard cells, with taps, fill
+# and decap left out.
 proc report_vt_mix {} {
   set counts [dict create]
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
     foreach {vt tag} $::vt_tags {
       if {[string match *_ASAP7_75t_$tag [$master getName]]} { dict incr counts $vt }
     }

@@ -18,7 +18,7 @@ with_test_enable_free {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -setup_margin $route(setup_margin) -repair_tns 100
   repair_timing -hold -hold_margin $cts(hold_margin)
 }
 global_route -start_incremental

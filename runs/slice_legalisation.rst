@@ -22,7 +22,7 @@ Fix
 The placement script removes the partial blockages after global placement
 and before the first legalisation, so the limit shapes the global placement
 and no longer binds the legaliser. With that change every cell was legalised,
-with a largest move of 4 um.
+with a largest move of 10.5 um.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ with a largest move of 4 um.
      - DPL-0036, stage fails
    * - removed after global placement
      - 0
-     - placed, WNS +0.6 ps at SS
+     - placed, WNS -0.5 ps at SS
 
 Not checked here
 ----------------

@@ -17,9 +17,9 @@ BUFx12 for every 16 flops in the tree. From the floorplan report::
    core               122.256 x 146.880 um, 17957.0 um2
    cells after scan   1981.4 um2 (2225 flops)
    macros             7182.9 um2
-   taps               82.5 um2
+   taps               82.8 um2
    later cells        467.0 um2 (1306 SRAM inputs)
-   utilisation        54.09% planned, 51.49% placed now
+   utilisation        54.10% planned, 51.50% placed now
 
 .. list-table::
    :header-rows: 1
@@ -56,30 +56,35 @@ At SS in ``func``, with parasitics estimated from placement and ideal clocks:
      - WNS (ps)
      - TNS (ps)
    * - global placement and electrical repair
-     - -0.5
-     - -0.5
+     - -1.9
+     - -3.1
    * - detailed placement and setup repair
-     - +0.6
-     - 0
+     - -0.5
+     - -0.5
 
 The worst paths run from the registered window offsets through the row select
 of ``cmm_window`` into the row registers, 19 to 22 cells deep::
 
    slack    depth  startpoint                   endpoint
-   0.6      19     s8_window_b[10]$_DFF_P_/QN   u_window.s9_rows_b[47]$_DFF_P_/D
-   3.3      20     s8_window_a[11]$_DFF_P_/QN   u_window.s9_rows_a[48]$_DFF_P_/D
-   6.6      22     s8_window_a[10]$_DFF_P_/QN   u_window.s9_rows_a[8]$_DFF_P_/D
-   6.8      16     s8_map_miss$_DFF_P_/QN       u_window.s9_rows_a[56]$_DFF_P_/D
+   -0.5     20     s8_window_b[7]$_DFF_P_/QN    u_window.s9_rows_b[8]$_DFF_P_/D
+   1.5      19     s8_window_b[7]$_DFF_P_/QN    u_window.s9_rows_b[9]$_DFF_P_/D
+   5.9      19     s8_window_a[11]$_DFF_P_/QN   u_window.s9_rows_a[48]$_DFF_P_/D
+   7.8      21     s8_window_b[9]$_DFF_P_/QN    u_window.s9_rows_b[38]$_DFF_P_/D
 
 Every register was swapped for its SDFH twin (2,225 flops) and stitched into
 three chains of 741, 742 and 742 flops. The Vt mix after placement is RVT
-91.2%, LVT 8.8% and SLVT 5 cells, all LVT and SLVT from repair buffers and
-resizing.
+91.4%, LVT 8.6% and SLVT 4 cells, all LVT and SLVT from repair buffers and
+resizing. The target for this stage, WNS no worse than -47 ps, is met.
 
 The CI check passed in both modes: every constraint name matched, no endpoint
 was unconstrained, the macros were legal and every supply pin was on its net.
 The floorplan check passed at the target utilisation of 54% within 1.5 points
-(54.7% with the room kept for later cells).
+(54.7% with the room kept for later cells). The CI target took 2 min 12 s from
+an empty build folder on 4 threads.
+
+The figures are those of the rebuild after the SRAM stack gap of the routing
+record. The first run, with abutted SRAMs, placed at -0.5 ps after global
+placement and +0.6 ps after detailed placement on the same paths.
 
 Not checked here
 ----------------
