@@ -74,5 +74,24 @@ signoff-runs:
 	$(SIGNOFF) run signoff/sorell_cmm.toml -j $(THREADS) || failed=1; \
 	exit $$failed
 
+# The top reads the slice's abstract and Liberty from its floorplan on.
+build/sorell_cmm/1_synth.odb: | build/cmm_slice/views/done
+
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty per corner, netlist, SPEF and SDC of the top level,
+# with the slice's own views beside them.
+HANDOFF := $(BUILD)/handoff
+
+handoff: sorell_cmm-views cmm_slice-views
+	mkdir -p $(HANDOFF)
+	cp build/sorell_cmm/6_final.gds $(HANDOFF)/sorell_cmm.gds
+	cp build/sorell_cmm/6_final.v $(HANDOFF)/sorell_cmm.v
+	cp build/sorell_cmm/6_final.spef $(HANDOFF)/sorell_cmm.spef
+	cp build/sorell_cmm/views/* $(HANDOFF)/
+	cp build/cmm_slice/6_final.gds build/cmm_slice/6_final.v build/cmm_slice/6_final.spef $(HANDOFF)/ 2>/dev/null; \
+	for file in gds v spef; do mv $(HANDOFF)/6_final.$$file $(HANDOFF)/cmm_slice.$$file; done
+	cp build/cmm_slice/views/* $(HANDOFF)/
+	cp constraints/sorell_cmm_func.sdc constraints/sorell_cmm_shift.sdc views/cmm_rx_phy.lef views/cmm_rx_phy_*.lib $(HANDOFF)/
+
 clean:
 	rm -rf $(BUILD)/*
