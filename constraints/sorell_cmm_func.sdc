@@ -38,11 +38,14 @@ set_output_delay {*}$outside -max 420 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Setup from scan_in is not checked in func because every scan_in reaches
-# only the SI pin of a chain's first flop, which scan_en low deselects. Hold
+# only the SI pin of a chain's first flop, which scan_en low deselects. The
+# RTL reads no scan_in, and the equivalence of the final netlist with the RTL
+# (scan_en held at 0) is the proof that no register depends on it here. Hold
 # stays checked.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # Setup to scan_out is not checked in func because a chain ends in a lockup
 # latch that passes its bit on the falling edge, and nothing samples scan_out
-# outside shift. Hold stays checked.
+# outside shift. The RTL ties scan_out low, so it carries no function in this
+# mode; the shift mode times it in full. Hold stays checked.
 set_false_path -setup -to [get_ports {scan_out[*]}]
