@@ -85,6 +85,9 @@ signed off. The ASAP7 platform is read where it is installed
 * The top was placed on views of that first routed slice; its clock tree,
   its own scan chains and its routing are not built on real views yet.
 * RTL freeze is not declared.
+* The locked cell counts (44,000 per slice, 28,000 at the top) are twice the
+  planned 22,000 and 14,000 of the requirements, which doubles the size
+  check's allowance; this stands in `signoff/pending` as `lock_cells`.
 * `WINDOW` 2 is tested by the project's own target (`make bench-window2`),
   because `signoff` builds the design once and a second bench with a define
   ran against the `WINDOW` 3 netlist.
