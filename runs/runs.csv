@@ -3,6 +3,15 @@ top_trial_1,sorell_cmm,trial slice views,3_place,-248.5,-3424.8,,0.10,not routed
 top_trial_2,sorell_cmm,trial slice views,3_place,19.9,0.0,,0.09,not routed,161020,top_trial_views.rst
 top_trial_2,sorell_cmm,trial slice views,4_cts,-192.0,-40765.9,8.3,,not routed,161317,top_trial_views.rst
 top_slice_views,sorell_cmm,views of the first routed slice,3_place,92.5,0.0,,0.19,not routed,161098,top_slice_views.rst
-slice_place,cmm_slice,,3_place,0.6,0.0,,,not routed,9362,slice_placement.rst
-slice_cts,cmm_slice,,4_cts,0.3,0.0,10.0,,not routed,9552,slice_clock_tree.rst
-slice_route_1,cmm_slice,,5_route,-44.6,,-44.3,,12,,slice_first_route.rst
+slice_synth_w3,cmm_slice,WINDOW 3,1_synth,,,,,,1819,slice_window.rst
+slice_synth_w2,cmm_slice,WINDOW 2,1_synth,,,,,,1433,slice_window.rst
+slice_place_1,cmm_slice,WINDOW 3,3_place,0.6,0.0,,,,9362,slice_placement.rst
+slice_place_blockages,cmm_slice,WINDOW 3,3_1_global,,,,,,9359,slice_legalisation.rst
+slice_cts_macro_tree,cmm_slice,WINDOW 3,4_cts,-160.6,-2245.4,-6.7,,,9640,slice_clock_tree.rst
+slice_cts_leaf,cmm_slice,WINDOW 3,4_cts,1.3,0.0,4.9,,,9658,slice_clock_tree.rst
+slice_cts_branch,cmm_slice,WINDOW 3,4_cts,1.3,0.0,5.3,,,9552,slice_clock_tree.rst
+slice_route_1,cmm_slice,WINDOW 3,5_route,-44.6,,-44.3,,12,,slice_route.rst
+slice_route_2,cmm_slice,WINDOW 3,5_route,1.2,,-12.5,,0,9555,slice_route.rst
+slice_route_3,cmm_slice,WINDOW 3,6_final,-3.2,-3.3,-4.4,,0,9695,slice_route.rst
+slice_route_4,cmm_slice,WINDOW 3,6_final,17.2,0.0,-2.8,,0,9694,slice_route.rst
+slice_route_4_signoff,cmm_slice,WINDOW 3,6_final,17.2,0.0,-72.5,,9434 (signoff routing check),2428,slice_route.rst

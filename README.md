@@ -31,7 +31,8 @@ SRAMs' typical-only views or on stand-in views.
 | slice outline and utilisation | 1:1.2 at 54% | 124.4 x 149.0 um (1:1.198), 54.7% with room kept for later cells | e014aca, `make ci-place` floorplan check |
 | slice setup at SS, placed | WNS at least -47 ps | +0.6 ps (estimate) | flow before cdf6736, runs/slice_placement.rst |
 | top setup at SS, placed | WNS at least -47 ps | +92.5 ps, ideal clocks (estimate) | 1e430fc, runs/top_slice_views.rst |
-| slice setup and hold, routed, signoff timing | 0 ps or more, every mode and corner | setup -44.6 ps, hold -44.3 ps (SS), shift hold -92.8 ps (estimate, first routed slice) | flow before cdf6736 (no macro stack gap), `signoff run --only timing` on that routed database; signoff/pending |
+| slice setup and hold, routed, signoff timing | 0 ps or more, every mode and corner | final slice: setup +17.2 ps at SS; hold -6.2 ps (func, FF, scan_in to SI) and -72.5 ps (shift, SS, scan_en); estimate | flow of 49fbf8b less the scan net rename, `signoff run --only timing,layout,structure,size` (partial); signoff/pending |
+| slice layout checks | clean | placement, grid, macros, clocks, constraints, exceptions pass; routing check 9,434 markers, structure 3 items | same run; runs/slice_route.rst |
 | top channels and die | channels at most 12 um | 10.368 um; die 641.4 x 340.7 um | 1e430fc, runs/top_slice_views.rst |
 | SLVT share | at most 35% of cells | slice 0.2% after the tree, 1.3% on the first routed slice | flow before cdf6736, runs/slice_clock_tree.rst |
 | idle power | at most 15% of full load | 4.7% slice, 4.4% chip (estimate on stand-ins) | 9a57436, `make idle-power` on scratch inputs |
@@ -76,12 +77,15 @@ signed off. The ASAP7 platform is read where it is installed
 
 ## Open
 
-* Neither level has reached GDS in a landed run, so `signoff` has not run
-  whole at either level, and flat timing, skew, IR sum and the scan shift
+* The slice reached GDS (runs/slice_route.rst) and passed part of
+  `signoff` (placement, grid, macros, clocks, constraints, exceptions); its
+  routing check, hold in shift and structure fail, and gate-level simulation,
+  equivalence, power, IR, DRC and LVS were not run. The top has not reached
+  GDS, so `signoff` has not run whole at either level, and flat timing, skew, IR sum and the scan shift
   simulation on final netlists are not run. `signoff/pending` lists the
   misses seen so far with their figures.
-* The first routed slice missed setup and hold at SS (see the table) and its
-  register clock spread alone exceeds the 30 ps skew target across levels.
+* A routed slice's register clock spread alone exceeds the 30 ps skew
+  target across levels.
 * The top was placed on views of that first routed slice; its clock tree,
   its own scan chains and its routing are not built on real views yet.
 * RTL freeze is not declared.
