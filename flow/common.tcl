@@ -48,12 +48,17 @@ proc read_mode {{mode ""}} {
 }
 
 # Repair skips nets that case analysis holds, and hold repair needs the shift
-# paths, so the test enable is released for the repair commands only.
+# paths, so the test enable is released for the repair commands only. It gets
+# the shift mode's minimum input delay, so its own tree is repaired for hold,
+# and no maximum worth a setup repair.
 proc with_test_enable_free {script} {
   set held {}
   foreach port $::test_enable_ports {
     if {[llength [get_ports -quiet $port]]} {
       unset_case_analysis [get_ports $port]
+      set outside [at_mean_arrival [get_name [lindex [all_clocks] 0]]]
+      set_input_delay {*}$outside -min 0 [get_ports $port]
+      set_input_delay {*}$outside -max 0 [get_ports $port]
       lappend held $port
     }
   }

@@ -6,8 +6,11 @@ load_stage 2_floorplan $place(corners)
 puts "scan swap: [scan_swap] flops"
 
 # NETLIST CLEAN-UP
+# The port buffers skip inputs held by case analysis, hence the release.
 remove_buffers
-buffer_ports -buffer_cell $port_buffer
+with_test_enable_free {
+  buffer_ports -buffer_cell $port_buffer
+}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place(density)

@@ -94,15 +94,26 @@ proc scan_stitch {chains column lockup {first_chain 0}} {
   return $lengths
 }
 
-# The net that a port drives, past its input buffer if it has one.
+# The net that a port drives, past its input buffer. An input that drove
+# nothing got no buffer from buffer_ports, so it gets one here.
 proc port_side_net {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       return [[[$iterm getInst] findITerm Y] getNet]
     }
   }
-  return $net
+  set name [string trim [regsub -all {\W+} $port _] _]
+  set buffer [odb::dbInst_create $block [find_master $::port_buffer] input_$name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMax] + [dbu 1.0]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set inner [odb::dbNet_create $block input_${name}_net]
+  [$buffer findITerm Y] connect $inner
+  return $inner
 }
 
 proc output_net {inst pin} {
@@ -115,16 +126,31 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Hands an output port, or the input of its output buffer, to a new driver and
-# removes the tie cell that held it before.
+# Hands the input of an output port's buffer to a new driver and removes the
+# tie cell that held the port before. A port that was tied got no buffer from
+# buffer_ports, so it gets one here.
 proc connect_output {net port} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
-  set target $bterm
+  set target ""
   foreach iterm [[$bterm getNet] getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set target [[$iterm getInst] findITerm A]
     }
+  }
+  if {$target eq ""} {
+    set old [$bterm getNet]
+    $bterm disconnect
+    set name [string trim [regsub -all {\W+} $port _] _]
+    set buffer [odb::dbInst_create $block [find_master $::port_buffer] output_$name]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [expr {[$box yMax] + [dbu 1.0]}]
+    $buffer setPlacementStatus PLACED
+    set outer [odb::dbNet_create $block output_${name}_net]
+    $bterm connect $outer
+    [$buffer findITerm Y] connect $outer
+    [$buffer findITerm A] connect $old
+    set target [$buffer findITerm A]
   }
   set old [$target getNet]
   $target disconnect

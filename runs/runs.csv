@@ -15,3 +15,6 @@ slice_route_2,cmm_slice,WINDOW 3,5_route,1.2,,-12.5,,0,9555,slice_route.rst
 slice_route_3,cmm_slice,WINDOW 3,6_final,-3.2,-3.3,-4.4,,0,9695,slice_route.rst
 slice_route_4,cmm_slice,WINDOW 3,6_final,17.2,0.0,-2.8,,0,9694,slice_route.rst
 slice_route_4_signoff,cmm_slice,WINDOW 3,6_final,17.2,0.0,-72.5,,9434 (signoff routing check),2428,slice_route.rst
+slice_route_5,cmm_slice,WINDOW 3,6_final,10.8,0.0,1.1,,0,9883,slice_route.rst
+slice_ir_estimate,cmm_slice,WINDOW 3,6_final,,,,,,9883,slice_power_grid.rst
+slice_route_6,cmm_slice,WINDOW 3,6_final,5.1,0.0,2.5,,0,9881,slice_route.rst

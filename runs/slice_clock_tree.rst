@@ -69,6 +69,9 @@ Not checked here
 * Skew was read from ``report_clock_latency`` and from the arrival at every
   register clock pin. The project's skew script across both levels has not
   been run on this tree.
-* The 33 delay buffers that remain balance the free-running branch and the
-  input-register gates against the gated branches. They are the builder's
-  own choice and were not revisited.
+* The builder's delay buffers balance the free-running branch against the
+  gated branches on estimated parasitics. On the routed slice sign-off put
+  the four free-running registers 51 ps after the mean register clock, over
+  the limit of 47 ps for port registers, so the clock script now takes the
+  two delay buffers nearest the clock port off that branch
+  (``cts(free_branch_trim)``). The routing record gives the outcome.

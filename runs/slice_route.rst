@@ -1,10 +1,11 @@
 Routing the slice
 =================
 
-Four routes of ``cmm_slice`` decided the stack of the map SRAMs, the hold
-margin and the setup margin of the flow. The figures are from the slow corner
-for setup and the worst corner for hold, on parasitics extracted from the
-routed layout with the kit's extraction rules, in ``func``.
+Six routes of ``cmm_slice`` decided the stack of the map SRAMs, the hold and
+setup margins of the flow, the port buffers and scan-enable repair of the
+placement, and the free-running clock branch. The figures are from the slow
+corner for setup and the worst corner for hold, on parasitics extracted from
+the routed layout with the kit's extraction rules, in ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +35,21 @@ routed layout with the kit's extraction rules, in ``func``.
      - 0
      - +17.2
      - -2.8
+   * - 5
+     - port buffers on the scan ports, scan-enable hold repair, hold margin 40 ps
+     - 0
+     - +10.8
+     - -0.4
+   * - 6
+     - two delay buffers off the free-running clock branch
+     - 0
+     - +5.1
+     - +2.6
 
-Run 4 was built from an empty build folder, ``make ci-place`` and then
-``make cmm_slice-views cmm_slice-image``, in 33 minutes on 4 threads.
+The table gives the flow's own report after extraction. Sign-off read run 5
+at +10.8 ps setup and +1.1 ps hold. Runs 4 and 5 were built from an empty
+build folder, ``make ci-place`` and then ``make cmm_slice-views
+cmm_slice-image``, in 33 and 34 minutes on 4 threads.
 
 SRAM stack
 ----------
@@ -60,7 +73,8 @@ Margins
   of the map port and at the first flop of scan chain 0, whose clocks arrive
   about 50 ps after the mean arrival that the port delays count from. Global
   routing had left them 13 ps positive, and extraction took 20 ps more. Hold
-  is now repaired with a 25 ps margin. The remaining miss is::
+  was then repaired with a 25 ps margin, 40 ps from run 5. The miss that
+  remained in run 4 was::
 
      Startpoint: scan_in[0] (input port clocked by clk)
      Endpoint: u_mapbuf.map_in_data[6]$_DFF_P_
@@ -76,20 +90,69 @@ Margins
   ``[ERROR DRT-0206] checkConnectivity error`` (a crash in an earlier attempt).
   The flow has no such round. The routed timing is reported, not repaired.
 
-Run 4
+Sign-off on run 4
+-----------------
+
+``signoff run`` on timing and layout failed on four counts that the flow
+caused:
+
+* ``scan_en`` and ``scan_out[2:0]`` had no port buffer. ``buffer_ports`` skips
+  an input held by case analysis and an output that a tie drives, which the
+  scan outputs are until stitching.
+* Hold in ``shift`` missed by 72.5 ps from ``scan_en`` to the SE pins of the
+  map input registers. The flow released the scan enable for repair without
+  an input delay, so its tree was never timed for hold.
+* The router check found 9,434 markers, 8,139 of them Min_Area on M2, on a
+  database that the router had left clean. The final stage extracted before
+  it wrote the database, which drops the router's patches.
+* The clock check found three port registers too far from the mean (below).
+
+For run 5 the placement buffers ``scan_en`` with the enable released, the
+stitcher puts a buffer on every scan port that has none, the released enable
+gets the shift mode's minimum input delay of 0, the final stage writes the
+database before extraction, and the hold margin is 40 ps. ``signoff run``
+with placement, macros, grid, routing, drc, lvs, corners, parasitics, slack,
+clocks, electrical, sdc, constrained, exceptions and size then passed every
+check but one::
+
+   PASS  routing      6 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  clocks       9 of 10 items passed
+         fail port_skew/func/SS/clk: 0.051375 ns (at most 0.04705),
+         map_active$_SDFF_PN0_/CLK at 0.512, mean 0.4606; 3 of 257 port registers over
+   figures: setup_slack_ns=0.010814 hold_slack_ns=0.001129
+
+The other failures of that run were pending rows with nothing left under
+them. For run 6 the clock script takes two of the builder's delay buffers off
+the free-running branch (see the clock tree record). The same sign-off checks
+then all passed but for pending rows with nothing left under them::
+
+   PASS  clocks       10 of 10 items passed
+   figures: setup_slack_ns=0.005118 hold_slack_ns=0.002515
+
+Run 6
 -----
 
-* 17,652 RVT, 1,360 LVT and 349 SLVT cells (1.8% SLVT, fill and taps aside).
-* Design area 9,694 um2 over a core of 17,957 um2, 54.0% with the SRAMs and
-  taps.
-* Register clocks at SS between about 530 and 570 ps on placement estimates,
-  SRAM branch 85 ps ahead of the register mean on global routes.
+* 20,184 RVT, 1,371 LVT and 544 SLVT cells (2.5% SLVT, fill and taps aside).
+  The hold buffers of the tree stage (over 2,000 with the 40 ps margin and
+  the scan-enable tree) are most of the growth from run 4.
+* Design area 9,881 um2 over a core of 17,957 um2, 55.0% with the SRAMs and
+  taps, one point over the target and within the floorplan check's 1.5.
+* SRAM branch 93 ps ahead of the register mean on global routes.
+* The worst setup path runs from ``map_active`` to an SRAM address,
+  ``u_mapbuf.set_ram[1].bank_ram[1].u_copy_b.u_sram/addr_in[3]``, 17 cells,
+  +5.1 ps. In run 5 the four free-running registers (``map_active``,
+  ``in_valid``, ``reset_n``, ``reset_tail``) arrived 51 ps after the mean
+  register clock at SS, 4 ps over the specification's 5% of the period.
 
 Not checked here
 ----------------
 
 * Global routing wrote no congestion report, so no overflow figure was
   recorded.
+* The trim of the free-running branch is a fixed count taken from run 5's
+  extracted figure, not a measurement, so a changed tree can need another.
 * Hold in ``shift`` was not reported separately. The flow repairs the shift
   paths with the scan enable released in the ``func`` session.
 * The SRAM figures rest on their typical-only view with a 10% derate and are

@@ -243,15 +243,20 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [odb::getWireShapes $wire] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-        fail "net [$net getName] is routed on [$layer getName]"
-        break
-      }
+  if {$wire eq "NULL"} continue
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set above ""
+  while {$above eq "" && [$paths getNextPath $path]} {
+    set layers [list [$path cget -layer]]
+    while {[$paths getNextShape $shape]} { lappend layers [$shape cget -layer] }
+    foreach layer $layers {
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} { set above [$layer getName] }
     }
   }
+  if {$above ne ""} { fail "net [$net getName] is routed on $above" }
 }
 result "top layer" "[dict get $target top_layer] for signals, clocks and supplies"
 

@@ -20,6 +20,45 @@ clock_tree_synthesis -root_buf [kit_cell BUFx12] \
   -buf_list [lmap name $cts(buffers) {kit_cell $name}] \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# FREE-RUNNING BRANCH
+# The builder delays the registers ahead of every clock gate to match its
+# estimate of the gated branches. Extraction puts them 50 ps after the mean
+# register clock, over the port-register limit, so the delay buffers nearest
+# the clock port come out, $cts(free_branch_trim) of them.
+proc clock_path {iterm} {
+  set path {}
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return $path }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return {} }
+    lappend path $inst
+    set iterm [$inst findITerm A]
+  }
+}
+set delays {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  foreach buffer [clock_path [$inst findITerm CLK]] {
+    if {[string match delaybuf* [$buffer getName]] && $buffer ni $delays} { lappend delays $buffer }
+  }
+}
+set trimmed 0
+foreach buffer [lreverse $delays] {
+  if {$trimmed >= $cts(free_branch_trim)} break
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  incr trimmed
+}
+puts "free-running branch: $trimmed of [llength $delays] delay buffers removed"
 estimate_parasitics -placement
 
 proc new_buffer {name x y input} {

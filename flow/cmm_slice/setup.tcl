@@ -65,8 +65,9 @@ set place(wns_target) -47
 # CLOCK TREE
 set cts(corners) {slow fast}
 set cts(buffers) {BUFx4 BUFx8 BUFx12}
-set cts(hold_margin) 25                  ;# ps, routed hold came out 22 ps below the estimate
+set cts(hold_margin) 40                  ;# ps, routed hold came out 22 ps below the estimate
 set cts(sram_lead) 100                 ;# ps the SRAM clock leads the registers at SS
+set cts(free_branch_trim) 2              ;# delay buffers taken off the free-running branch
 
 # ROUTING
 set route(signal_layers) M2-M6
