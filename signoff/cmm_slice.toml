@@ -56,3 +56,18 @@ mode = "func"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a low-transparent lockup latch ends each scan chain, so the next chain at the top sees the last bit half a cycle late and holds it over the clock skew between the levels"
+
+[[allow]]
+what = "unread_input"
+names = ["cand_data[62]", "cand_data[63]"]
+reason = "bits 63:62 of the slice bus word hold the channel-8 word kind, which the slice receives decoded on cand_kind; the bus keeps the word as received (Interface, slice bus kinds)"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[95]", "stat_set0[0]"]
+reason = "bit 95 of a slice result is the result kind, always 0 for a candidate result (Interface, candidate result); set 0 only ever holds even events, so bit 0 of its event id is always 0 (Specification, copies and sets)"
