@@ -50,7 +50,9 @@ proc read_mode {{mode ""}} {
 # Repair skips nets that case analysis holds, and hold repair needs the shift
 # paths, so the test enable is released for the repair commands only. It gets
 # the shift mode's minimum input delay, so its own tree is repaired for hold,
-# and no maximum worth a setup repair.
+# and no maximum. At the top the clock gates sit some 500 ps ahead of the
+# mean register clock, and a maximum there sent setup repair after SE pins
+# that only the 10 ns shift clock times.
 proc with_test_enable_free {script} {
   set held {}
   foreach port $::test_enable_ports {
@@ -58,7 +60,6 @@ proc with_test_enable_free {script} {
       unset_case_analysis [get_ports $port]
       set outside [at_mean_arrival [get_name [lindex [all_clocks] 0]]]
       set_input_delay {*}$outside -min 0 [get_ports $port]
-      set_input_delay {*}$outside -max 0 [get_ports $port]
       lappend held $port
     }
   }

@@ -18,3 +18,5 @@ slice_route_4_signoff,cmm_slice,WINDOW 3,6_final,17.2,0.0,-72.5,,9434 (signoff r
 slice_route_5,cmm_slice,WINDOW 3,6_final,10.8,0.0,1.1,,0,9883,slice_route.rst
 slice_ir_estimate,cmm_slice,WINDOW 3,6_final,,,,,,9883,slice_power_grid.rst
 slice_route_6,cmm_slice,WINDOW 3,6_final,5.1,0.0,2.5,,0,9881,slice_route.rst
+slice_route_7,cmm_slice,WINDOW 3,6_final,-25.5,-333.8,,,0,,slice_route.rst
+slice_route_8,cmm_slice,WINDOW 3,6_final,12.6,0.0,12.2,,0,9822,slice_route.rst

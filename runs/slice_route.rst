@@ -45,6 +45,16 @@ the routed layout with the kit's extraction rules, in ``func``.
      - 0
      - +5.1
      - +2.6
+   * - 7
+     - SRAM column buffers 4 um into their channels, no maximum delay on the released scan enable
+     - 0
+     - -25.5
+     - not read
+   * - 8
+     - setup margin 50 ps on global routes
+     - 0
+     - +7.2
+     - +12.2 (sign-off)
 
 The table gives the flow's own report after extraction. Sign-off read run 5
 at +10.8 ps setup and +1.1 ps hold. Runs 4 and 5 were built from an empty
@@ -145,6 +155,47 @@ Run 6
   +5.1 ps. In run 5 the four free-running registers (``map_active``,
   ``in_valid``, ``reset_n``, ``reset_tail``) arrived 51 ps after the mean
   register clock at SS, 4 ps over the specification's 5% of the period.
+
+Runs 7 and 8: the whole sign-off run
+------------------------------------
+
+The first whole ``signoff run`` of run 6 failed on three checks. Structure
+listed the lockup latches, the unread kind bits of the slice bus word and
+two constant outputs (the result kind bit and bit 0 of set 0's event id),
+all of which the design intends, and which now stand under ``[[allow]]``.
+The record check had no row yet. The static drop failed::
+
+   fail drop/VDD: 0.72986 % (at most 0.7), 5.11 mV at sram_clkbuf_column_4 (93.366, 114.75)
+
+The power grid record had put that spot at 0.69%. Sign-off takes cell power
+from the workload, so the column clock buffers, which toggle every cycle,
+count in full there. Each column buffer stood 1 um from its macro's pins,
+where the rows start at the halo and the nearest M5 strap has lost its rail
+vias. Run 7 puts them 4 um into the channel, past the first whole strap. The
+worst drop fell to 0.42% on both rails, now at the SRAMs::
+
+   drop/VDD 0.41686 % (at most 0.7), 2.92 mV at u_mapbuf.set_ram[0].bank_ram[2].u_copy_a.u_sram (9.44, 92.976)
+
+Run 7 also left out the released scan enable's maximum input delay (see the
+top clock tree record), which reruns the slice from its floorplan. Its
+extracted setup fell to -25.5 ps on ``map_active`` to the copy-B SRAM
+addresses, which had read +15.0 ps on global routes, so extraction was 40 ps
+slower there. Run 8 raises the setup margin on global routes to 50 ps, and
+the extracted slack came back to +7.2 ps in the flow's report.
+
+``signoff run signoff/cmm_slice.toml`` on run 8 (recorded with
+``--record`` in ``runs/signoff.csv``) then passed whole::
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: ... setup_slack_ns=0.012607 hold_slack_ns=0.012237 ...
+   SIGNOFF PASS cmm_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The mutant scores were 28 of 30 in all and 17 of 20 on control, and the
+utilisation 55.2% with the SRAMs and taps (22,391 placed cells, fill aside).
 
 Not checked here
 ----------------

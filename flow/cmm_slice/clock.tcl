@@ -105,7 +105,10 @@ dict for {left pins} $columns {
   }
   set box [[[lindex $pins 0] getInst] getBBox]
   set x [lindex $xs 0]
-  set x [expr {$x < [um [expr {([$box xMin] + [$box xMax]) / 2}]] ? $x - 2.0 : $x + 1.0}]
+  # The rows start at the macro halo, where the nearest M5 strap loses its
+  # rail vias. A column buffer at the row end gave the slice's worst static
+  # drop, so it stands 4 um into the channel, past the first full strap.
+  set x [expr {$x < [um [expr {([$box xMin] + [$box xMax]) / 2}]] ? $x - 5.0 : $x + 4.0}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   set net [new_buffer column_$column $x $y $root_net]
   foreach pin $pins { $pin connect $net }

@@ -74,7 +74,7 @@ set route(signal_layers) M2-M6
 set route(clock_layers) M4-M6
 set route(adjustment) 0.25
 set route(end_iterations) 20
-set route(setup_margin) 15                ;# ps, extraction read the window select 5 ps slower than global routes
+set route(setup_margin) 50                ;# ps, extraction read the SRAM address paths 40 ps slower than global routes
 
 # FINISHING
 set finish(fill_cells) {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
