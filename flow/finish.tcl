@@ -26,7 +26,9 @@ write_verilog $out/6_final.v
 set gds_files [lmap vt $vts {format %s/gds/asap7sc7p5t_28_%s_220121a.gds $kit_dir [dict get $vt_tags $vt]}]
 exec klayout -zz -r flow/gds.py -rd tech_file=$kit_dir/KLayout/asap7.lyt \
   -rd lefs=[join [concat $tech_lef $cell_lefs $macro_lefs]] -rd def_file=$out/6_final.def \
-  -rd design=$design -rd gds_files=[join $gds_files] -rd out_file=$out/6_final.gds >@ stdout 2>@ stderr
+  -rd design=$design -rd gds_files=[join $gds_files] -rd out_file=$out/6_final.gds \
+  -rd blocks=[join [dict keys $finish(block_gds)]] -rd block_gds_files=[join [dict values $finish(block_gds)]] \
+  -rd black_boxes=[join $finish(black_boxes)] >@ stdout 2>@ stderr
 
 # EXTRACTION
 # The kit has one set of extraction rules, so every corner reads the same SPEF.

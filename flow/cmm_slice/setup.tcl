@@ -78,3 +78,5 @@ set route(setup_margin) 50                ;# ps, extraction read the SRAM addres
 
 # FINISHING
 set finish(fill_cells) {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+set finish(block_gds) {}
+set finish(black_boxes) {}
