@@ -71,6 +71,197 @@ clock_tree_synthesis -root_buf [kit_cell BUFx12] \
   -buf_list [lmap name $cts(buffers) {kit_cell $name}] \
   -sink_clustering_enable -repair_clock_nets
 
+# GATED BRANCHES
+# The builder balances the clock gates' pins rather than the registers below
+# them, and its first tree left the gated groups spread from 858 to 1083 ps
+# at SS. Each gate is moved to a tap of the register tree that arrives early
+# enough, and delay buffers in front of its clock pin bring its registers to
+# the mean of the free-running registers.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  return [$driver getInst]
+}
+
+# The clock gate above a register, or "" for a free-running one.
+proc gate_above {iterm} {
+  while {1} {
+    set inst [clock_driver $iterm]
+    if {$inst eq ""} { return "" }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return $inst }
+    if {![string match BUF* $master]} { return "" }
+    set iterm [$inst findITerm A]
+  }
+}
+
+proc under_register_root {inst} {
+  while {1} {
+    if {$inst eq $::register_root} { return 1 }
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set inst [clock_driver [$inst findITerm A]]
+    if {$inst eq ""} { return 0 }
+  }
+}
+
+proc pin_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc group_mean {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [pin_arrival $pin]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set gated [dict create]
+set free_pins {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set gate [gate_above [$inst findITerm CLK]]
+  if {$gate eq ""} {
+    lappend free_pins [$inst getName]/CLK
+  } else {
+    dict lappend gated [$gate getName] [$inst getName]/CLK
+  }
+}
+set gate_target [group_mean $free_pins]
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  if {![under_register_root $inst]} continue
+  lassign [[$inst findITerm Y] getAvgXY] found x y
+  lappend taps [list $net [pin_arrival [$inst getName]/Y] [um $x] [um $y]]
+}
+
+# A delay buffer is worth about $cts(gate_step) ps at SS. The tap choice
+# weighs each picosecond still missing against half a micron of wire.
+proc add_delay {gate chain tag} {
+  set clock_pin [[$::block findInst $gate] findITerm CLK]
+  lassign [$clock_pin getAvgXY] found x y
+  set name delaybuf_[regsub -all {\W+} $gate _]_$tag
+  set delay [clock_buffer $::delay_master $name [expr {[um $x] - 1.0}] [um $y] [$clock_pin getNet]]
+  $clock_pin disconnect
+  $clock_pin connect $delay
+  return [concat $chain [list [$::block findInst $name]]]
+}
+
+proc retap {gate wanted tag} {
+  set clock_pin [[$::block findInst $gate] findITerm CLK]
+  lassign [$clock_pin getAvgXY] found gate_x gate_y
+  set gate_x [um $gate_x]
+  set gate_y [um $gate_y]
+  set best ""
+  foreach tap $::taps {
+    lassign $tap net arrival x y
+    if {$arrival > $wanted - 5.0} continue
+    set cost [expr {abs($x - $gate_x) + abs($y - $gate_y) + 2.0 * ($wanted - $arrival)}]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
+  }
+  if {$best eq ""} {
+    puts [format "gate balance: %s has no tap before %.1f ps, left as it is" $gate $wanted]
+    return {}
+  }
+  lassign $best cost net arrival
+  $clock_pin disconnect
+  $clock_pin connect $net
+  set chain {}
+  set count [expr {int(($wanted - $arrival) / $::cts(gate_step))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set chain [add_delay $gate $chain ${tag}_$index]
+  }
+  return $chain
+}
+
+set chains [dict create]
+dict for {gate pins} $gated {
+  set below [expr {[group_mean $pins] - [pin_arrival $gate/CLK]}]
+  dict set chains $gate [retap $gate [expr {$gate_target - $below}] t]
+}
+
+# Each pass adds or takes off delay buffers where a group is still off by more
+# than the tolerance. A late group with no delay left is moved to an earlier
+# tap, once. The tolerance is over half a buffer, or groups swap a buffer in
+# and out on every pass.
+set retapped [dict create]
+for {set pass 0} {$pass < $cts(gate_passes)} {incr pass} {
+  estimate_parasitics -placement
+  set worst 0.0
+  set changed 0
+  dict for {gate chain} $chains {
+    set error [expr {[group_mean [dict get $gated $gate]] - $gate_target}]
+    if {abs($error) > abs($worst)} { set worst $error }
+    if {abs($error) <= $cts(gate_tolerance)} continue
+    if {$error > 0 && [dict exists $retapped $gate]} continue
+    set steps [expr {max(1, int(abs($error) / $cts(gate_step)))}]
+    if {$error < 0} {
+      for {set step 0} {$step < $steps} {incr step} {
+        set chain [add_delay $gate $chain p${pass}_$step]
+      }
+    } elseif {[llength $chain] >= $steps} {
+      set clock_pin [[$block findInst $gate] findITerm CLK]
+      for {set step 0} {$step < $steps} {incr step} {
+        set last [lindex $chain end]
+        set feed [[$last findITerm A] getNet]
+        set net [[$last findITerm Y] getNet]
+        $clock_pin disconnect
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $net
+        $clock_pin connect $feed
+        set chain [lrange $chain 0 end-1]
+      }
+    } else {
+      set wanted [expr {[pin_arrival $gate/CLK] - $error}]
+      set clock_pin [[$block findInst $gate] findITerm CLK]
+      set feed [$clock_pin getNet]
+      $clock_pin disconnect
+      foreach delay [lreverse $chain] {
+        set net [[$delay findITerm Y] getNet]
+        set feed [[$delay findITerm A] getNet]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $net
+      }
+      $clock_pin connect $feed
+      set chain [retap $gate $wanted r$pass]
+      dict set retapped $gate 1
+    }
+    dict set chains $gate $chain
+    incr changed
+  }
+  puts [format "gate balance: pass %d, target %.1f ps, worst group %+.1f ps, %d groups changed" $pass $gate_target $worst $changed]
+  if {!$changed} break
+}
+
+# PHY LEAF
+# The PHY launches its data on its own clock pin, and the PHY interface
+# registers that capture it sit behind the channel gates, which the gate
+# balance has just delayed. Delay buffers go in front of the PHY pin until it
+# meets the mean of those registers, or the capture of 594 data bits needs
+# hold buffers.
+set phy_pin [[$block findInst u_phy] findITerm clk]
+set phy_registers {}
+dict for {gate pins} $gated {
+  if {[string match u_phy_if.* $gate]} { lappend phy_registers {*}$pins }
+}
+for {set stage 0} {$stage < $cts(delay_limit)} {incr stage} {
+  estimate_parasitics -placement
+  set error [expr {[pin_arrival u_phy/clk] - [group_mean $phy_registers]}]
+  puts [format "phy leaf: %d delay buffers, %+.1f ps from the PHY interface registers" $stage $error]
+  if {$error > -$cts(balance_tolerance)} break
+  lassign [$phy_pin getAvgXY] found x y
+  set delay [clock_buffer $delay_master delaybuf_phy_$stage [expr {[um $x] + 1.0}] [um $y] [$phy_pin getNet]]
+  $phy_pin disconnect
+  $phy_pin connect $delay
+}
+
 # SLICE TRUNK
 # A root at the middle of the spine drives one branch buffer for the west
 # pair of columns and one for the east pair. Each column has a tap on the

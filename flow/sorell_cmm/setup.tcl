@@ -86,11 +86,12 @@ set pdn(phy_bump_pad) 12.0
 set pdn(bump_file) flow/sorell_cmm/bumps.toml
 
 # PLACEMENT
-# Top chains are 24 to 26, which the common stitcher cannot address yet, so
-# no top chain is stitched.
+# The top's own registers form chains 24 to 26; chains 0 to 23 run inside
+# the slices. About 3,300 top registers give three chains of about 1,100.
 set place(corners) {slow}
 set place(density) 0.5
-set place(scan_chains) 0
+set place(scan_chains) 3
+set place(scan_first_chain) 24
 set place(scan_column) 8.64
 set place(lockup) DLLx1
 set place(wns_target) -47
@@ -98,10 +99,13 @@ set place(wns_target) -47
 # CLOCK TREE
 set cts(corners) {slow fast}
 set cts(buffers) {BUFx4 BUFx8 BUFx12}
-set cts(hold_margin) 10
+set cts(hold_margin) 25                  ;# ps, the slice's routed hold came out 22 ps below its estimate
 set cts(delay_buffer) BUFx4
-set cts(slice_latency) 300               ;# ps, mean slice register clock behind its pin at SS
+set cts(slice_latency) 462               ;# ps, mean slice register clock behind its pin at SS (routed slice, sign-off figure clock_arrival_clk_func_SS)
 set cts(balance_tolerance) 10
+set cts(gate_step) 25                    ;# ps, a BUFx4 delay buffer before a gate at SS
+set cts(gate_tolerance) 15
+set cts(gate_passes) 8
 set cts(delay_limit) 40
 set cts(repeater_distance) 80.0
 
@@ -109,3 +113,10 @@ set cts(repeater_distance) 80.0
 set route(signal_layers) M2-M7
 set route(clock_layers) M4-M7
 set route(adjustment) 0.25
+set route(end_iterations) 20
+set route(setup_margin) 15                ;# ps, as at the slice
+
+# FINISHING
+set finish(fill_cells) {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+set finish(block_gds) {cmm_slice build/cmm_slice/6_final.gds}
+set finish(black_boxes) {cmm_rx_phy}   ;# the PHY has abstract and timing views only
