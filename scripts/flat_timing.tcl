@@ -1,7 +1,15 @@
 set out [expr {[info exists ::env(RESULT_DIR)] ? $::env(RESULT_DIR) : "build/checks/flat_timing"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set limit_seconds [expr {[info exists ::env(SESSION_TIMEOUT)] ? $::env(SESSION_TIMEOUT) : 7200}]
+set level [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "" ? $::env(LEVEL) : "sorell_cmm"}]
 file mkdir $out
+
+if {$level ni {cmm_slice sorell_cmm}} {
+  puts "LEVEL must be cmm_slice or sorell_cmm, not '$level'"
+  puts "FLAT TIMING FAIL"
+  exit 1
+}
+puts "flat timing of $level"
 
 set keys {setup_wns setup_tns hold_wns hold_tns unannotated unclocked unconstrained}
 set failures {}
@@ -16,7 +24,7 @@ foreach mode {func shift} {
     file delete $out/$tag.result
     set started [clock seconds]
     set status [catch {
-      exec env LEVEL=sorell_cmm MODE=$mode CORNER=$corner RESULT_DIR=$out timeout $limit_seconds \
+      exec env LEVEL=$level MODE=$mode CORNER=$corner RESULT_DIR=$out timeout $limit_seconds \
         sta -no_splash -threads $threads -exit scripts/flat_session.tcl > $out/$tag.log 2>@1
     } message options]
     set seconds [expr {[clock seconds] - $started}]

@@ -1,3 +1,4 @@
+source scripts/level_inputs.tcl
 set limit_ps 30.0
 set out [expr {[info exists ::env(RESULT_DIR)] ? $::env(RESULT_DIR) : "build/checks/skew"}]
 file mkdir $out
@@ -8,11 +9,24 @@ proc report {line} {
   puts $::summary $line
 }
 
-set ::env(LEVEL) sorell_cmm
+# INPUTS
+# Without a current final top and its sign-off run the skew across levels
+# cannot be measured. The slice is then measured alone so that its own spread
+# is seen, and the check fails.
+set failures {}
 set ::env(MODE) func
 set ::env(CORNER) SS
+set ::env(LEVEL) sorell_cmm
+if {[catch {check_current $top_run $top_odb} message]} {
+  lappend failures "top not measured, so no skew across levels: $message"
+  set ::env(LEVEL) cmm_slice
+  report "measuring cmm_slice alone"
+}
 if {[catch {source scripts/load_final.tcl} message]} {
-  report "  $message"
+  lappend failures $message
+  foreach failure $failures {
+    report "  $failure"
+  }
   report "SKEW FAIL"
   close $summary
   exit 1
@@ -29,7 +43,9 @@ foreach pin [all_registers -clock_pins] {
     lappend sinks $pin
   }
 }
-lappend sinks [get_pins u_phy/clk]
+if {$level eq "sorell_cmm"} {
+  lappend sinks [get_pins u_phy/clk]
+}
 
 # ARRIVALS
 # Late rising arrival at each sink, in ps, with the derates of the SDC.
@@ -43,7 +59,7 @@ foreach pin $sinks {
     lappend missing $name
     continue
   }
-  set group [expr {$name eq "u_phy/clk" ? "u_phy" : "top"}]
+  set group [expr {$name eq "u_phy/clk" ? "u_phy" : $level eq "sorell_cmm" ? "top" : "cmm_slice"}]
   regexp {^(u_slice\d+)/} $name -> group
   dict lappend groups $group $arrival
   puts $handle "$name\t$group\t[format %.2f $arrival]"
@@ -61,7 +77,6 @@ foreach group [lsort -dictionary [dict keys $groups]] {
     [format %.1f $mean] [format %.1f [tcl::mathfunc::max {*}$values]]]
 }
 
-set failures {}
 if {[llength $missing]} {
   lappend failures "[llength $missing] sinks have no clock arrival, first: [lrange $missing 0 4]"
 }
@@ -69,7 +84,8 @@ if {[llength $sinks] < 2 || [llength $all] == 0} {
   lappend failures "no clock sinks were found"
 } else {
   set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
-  report "skew across both levels: [format %.1f $skew] ps over [llength $all] sinks (limit $limit_ps ps)"
+  set scope [expr {$level eq "sorell_cmm" ? "across both levels" : "inside cmm_slice alone"}]
+  report "skew $scope: [format %.1f $skew] ps over [llength $all] sinks (limit $limit_ps ps)"
   if {$skew > $limit_ps} {
     lappend failures "skew [format %.1f $skew] ps is over $limit_ps ps"
   }

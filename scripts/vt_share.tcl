@@ -1,6 +1,7 @@
 set limit_pct 35.0
 set slice_odb [expr {[info exists ::env(SLICE_ODB)] ? $::env(SLICE_ODB) : "build/cmm_slice/6_final.odb"}]
 set top_odb [expr {[info exists ::env(TOP_ODB)] ? $::env(TOP_ODB) : "build/sorell_cmm/6_final.odb"}]
+set levels [expr {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "" ? $::env(LEVEL) : "cmm_slice sorell_cmm"}]
 set failures {}
 
 # Standard cells by threshold flavour, from the cell name suffix. Taps,
@@ -33,6 +34,8 @@ proc share {counts} {
 # LEVELS
 set rows {}
 foreach {level odb} [list cmm_slice $slice_odb sorell_cmm $top_odb] {
+  if {$level ni $levels} continue
+  puts "$level: $odb"
   if {![file isfile $odb]} {
     lappend failures "$level: missing final database $odb"
     continue
@@ -55,8 +58,13 @@ foreach {level odb} [list cmm_slice $slice_odb sorell_cmm $top_odb] {
 
 # FLAT TOTAL
 # Every slice instance has the same layout, so the slice counts are scaled by
-# the number of instances in the top database.
-if {[info exists found] && [dict exists $found cmm_slice] && [dict exists $found sorell_cmm]} {
+# the number of instances in the top database. LEVEL=cmm_slice counts the
+# slice alone and leaves the total out.
+if {$levels eq "cmm_slice"} {
+  puts "flat total not counted: LEVEL=cmm_slice"
+} elseif {$levels ne "cmm_slice sorell_cmm"} {
+  lappend failures "LEVEL must be cmm_slice or empty, not '$levels'"
+} elseif {[info exists found] && [dict exists $found cmm_slice] && [dict exists $found sorell_cmm]} {
   set copies [dict get $found sorell_cmm slices]
   if {$copies != 8} {
     lappend failures "sorell_cmm: $copies cmm_slice instances, expected 8"

@@ -13,10 +13,10 @@ proc finish {} {
     puts "failed: $text"
   }
   if {[llength $::failures]} {
-    puts FAIL
+    puts "FOUR-STATE FAIL"
     exit 1
   }
-  puts PASS
+  puts "FOUR-STATE PASS"
   exit 0
 }
 

@@ -13,10 +13,10 @@ proc finish {} {
     puts "failed: $text"
   }
   if {[llength $::failures]} {
-    puts FAIL
+    puts "SCAN SHIFT FAIL"
     exit 1
   }
-  puts PASS
+  puts "SCAN SHIFT PASS"
   exit 0
 }
 
@@ -34,22 +34,18 @@ proc run_tool {log seconds args} {
   }
 }
 
-# The newest database of a level that has its chains stitched, which is every
-# stage after the floorplan.
-proc newest_database {level} {
-  set newest ""
-  foreach file [glob -nocomplain build/$level/*.odb] {
-    if {[regexp {^[12]_} [file tail $file]]} continue
-    if {$newest eq "" || [file mtime $file] > [file mtime $newest]} {
-      set newest $file
-    }
-  }
-  if {$newest eq ""} {
-    fail "no stitched database under build/$level"
+# The final database of a level, which is the one that sign-off reads.
+# SLICE_ODB and TOP_ODB point at other copies.
+source scripts/level_inputs.tcl
+
+proc final_database {level} {
+  set odb [dict get [list cmm_slice $::slice_odb sorell_cmm $::top_odb] $level]
+  if {![file isfile $odb]} {
+    fail "missing final database of $level: $odb"
     finish
   }
-  puts "database $newest ([clock format [file mtime $newest] -format {%Y-%m-%d %H:%M:%S}])"
-  return $newest
+  puts "database $odb ([clock format [file mtime $odb] -format {%Y-%m-%d %H:%M:%S}], sha256 [string range [lindex [exec sha256sum $odb] 0] 0 15])"
+  return $odb
 }
 
 # ARGUMENTS
@@ -97,7 +93,7 @@ proc level_netlist {level given out} {
     return $given
   }
   set netlist $out/$level.v
-  set ::env(SCAN_DB) [newest_database $level]
+  set ::env(SCAN_DB) [final_database $level]
   set ::env(SCAN_NETLIST) $netlist
   run_tool $out/export_$level.log 600 openroad -no_splash -threads 4 -exit scripts/scan_shift/export.tcl
   puts "netlist $netlist"
