@@ -47,3 +47,27 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a low-transparent lockup latch ends each of the top's own scan chains (24 to 26), as in the slices, so the bit at scan_out holds half a cycle past the clock edge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in func, so no slice register takes its scan input; the slice views carry no arc from scan_in in this mode, and shift times these pins at 10 ns"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.res_data[95]"]
+to = ["u_merge.merged_data"]
+reason = "bit 95 of a slice result is the result kind, tied to 0 inside every slice, so the slice view has no arc for it"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.stat_set0[0]"]
+to = ["status_data"]
+reason = "set 0 only ever holds even events, so bit 0 of its event id is tied to 0 inside every slice and the slice view has no arc for it"
