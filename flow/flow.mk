@@ -97,4 +97,6 @@ ci-place: $(CI_LEVEL)-check-global
 # LAYOUT PICTURE
 build/%/placed.png: build/%/3_place.odb flow/image.tcl
 	$(RUN) build/$*/logs/image.log env $(LEVEL_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/image.tcl
-%-image: build/%/placed.png ;
+build/%/routed.png: build/%/6_final.odb flow/image.tcl
+	$(RUN) build/$*/logs/image_routed.log env $(LEVEL_ENV) STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/image.tcl
+%-image: build/%/placed.png build/%/routed.png ;
