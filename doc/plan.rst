@@ -785,6 +785,32 @@ Threshold voltage
 Status
 ------
 
-RTL freeze is not yet declared. Until it is, the sizes, budgets and power
-figures here are derived from the planned cell counts and the macro data, and
-the measured figures are kept in the runs table.
+The RTL is frozen at the RTL of commit 105322d, which the first complete pass
+through layout and sign-off used unchanged. That pass called for no RTL
+change. Its structure findings at the slice (the lockup latches, the unread
+kind bits of the slice bus word, the result kind bit and bit 0 of set 0's
+event id) are all intended and are listed with their reasons in the sign-off
+configuration. From the freeze on, an RTL change needs a reason from a
+report, a review finding or a failing test, and CI runs coverage on every
+change.
+
+The slice outline at freeze is the one that 54% utilization gave at
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 124.416 x 149.040 um (1:1.198)
+   * - core
+     - 122.256 x 146.880 um
+   * - utilization at placement
+     - 54.7%, with room kept for tree, hold and port buffers
+   * - utilization when routed
+     - 55.2% (cells, taps and macros over the core)
+
+The sizes, budgets and power figures in this document are derived from the
+planned cell counts and the macro data. The measured figures are kept in the
+runs table and the README.

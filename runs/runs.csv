@@ -20,3 +20,6 @@ slice_ir_estimate,cmm_slice,WINDOW 3,6_final,,,,,,9883,slice_power_grid.rst
 slice_route_6,cmm_slice,WINDOW 3,6_final,5.1,0.0,2.5,,0,9881,slice_route.rst
 slice_route_7,cmm_slice,WINDOW 3,6_final,-25.5,-333.8,,,0,,slice_route.rst
 slice_route_8,cmm_slice,WINDOW 3,6_final,12.6,0.0,12.2,,0,9822,slice_route.rst
+top_cts_builder,sorell_cmm,views of the routed slice,4_cts,-205.5,,,,not routed,,top_clock_tree.rst
+top_cts_balanced,sorell_cmm,views of the signed-off slice,4_cts,0.4,0.0,25.0,,not routed,,top_clock_tree.rst
+top_route_1,sorell_cmm,views of the signed-off slice,6_final,12.5,0.0,-2.5,,0,161470,top_route.rst

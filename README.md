@@ -11,35 +11,40 @@ the receive PHY. The top (`sorell_cmm`) holds the PHY interface, the
 distributor, the configuration decoder and the result merger, and returns one
 96-bit result per cycle, 13 cycles after the candidate leaves the PHY.
 
-**Status: not signed off.** See the table below and `signoff/pending`.
+**Status: the slice is signed off (`SIGNOFF PASS`); the top is not.** See
+the table below and `signoff/pending`. RTL freeze is declared (see Freeze).
 
-![placed top level](doc/images/sorell_cmm_placed.png)
+![routed top level](doc/images/sorell_cmm_routed.png)
 
 ## Targets and results
 
 Figures name the commit and the run that made them. Runs are described in
-`runs/` (table `runs/runs.csv`). "Estimate" marks a figure that rests on the
-SRAMs' typical-only views or on stand-in views.
+`runs/` (table `runs/runs.csv`, sign-off figures in `runs/signoff.csv`).
+"Estimate" marks a figure that rests on the SRAMs' typical-only views. The
+builds are those of commit 09e5f21 (`make cmm_slice-views sorell_cmm-final`).
 
 | target | limit | result | commit, run |
 |---|---|---|---|
-| throughput | 1 result per cycle | 1.000 | 467aa96, `signoff run --only bench` (workload) |
-| latency, PHY pins to result | at most 14 cycles | 13 | 467aa96, `signoff run --only bench` |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% and 100%; top 30/30 and 19/20, slice 28/30 and 17/20 | 467aa96, `make function` |
-| cells per slice (synthesis) | planned 22,000, at most 66,000 | 14,785 at `WINDOW` 3 (11,092 at 2) | e014aca, `make cmm_slice-synth`; runs/slice_window.rst |
-| cells at the top (synthesis) | planned 14,000, at most 42,000 | 8,229 | e014aca, `make sorell_cmm-netlist` |
-| slice outline and utilisation | 1:1.2 at 54% | 124.4 x 149.0 um (1:1.198), 54.7% with room kept for later cells | e014aca, `make ci-place` floorplan check |
-| slice setup at SS, placed | WNS at least -47 ps | +0.6 ps (estimate) | flow before cdf6736, runs/slice_placement.rst |
-| top setup at SS, placed | WNS at least -47 ps | +92.5 ps, ideal clocks (estimate) | 1e430fc, runs/top_slice_views.rst |
-| slice setup and hold, routed, signoff timing | 0 ps or more, every mode and corner | final slice: setup +17.2 ps at SS; hold -6.2 ps (func, FF, scan_in to SI) and -72.5 ps (shift, SS, scan_en); estimate | flow of 49fbf8b less the scan net rename, `signoff run --only timing,layout,structure,size` (partial); signoff/pending |
-| slice layout checks | clean | placement, grid, macros, clocks, constraints, exceptions pass; routing check 9,434 markers, structure 3 items | same run; runs/slice_route.rst |
-| top channels and die | channels at most 12 um | 10.368 um; die 641.4 x 340.7 um | 1e430fc, runs/top_slice_views.rst |
-| SLVT share | at most 35% of cells | slice 0.2% after the tree, 1.3% on the first routed slice | flow before cdf6736, runs/slice_clock_tree.rst |
-| idle power | at most 15% of full load | 4.7% slice, 4.4% chip (estimate on stand-ins) | 9a57436, `make idle-power` on scratch inputs |
-| static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | not measured by sign-off; top grid estimate VDD 1.77%, VSS 2.20% on trial views | runs/top_trial_views.rst |
-| skew across levels | 30 ps at SS | not met: 68.5 ps inside the first routed slice alone | 9a57436, `make skew` on scratch inputs |
-| flat timing, both levels | 0 ps or more | not run: no final database at either level | open |
-| sign-off | SIGNOFF PASS at both levels | not run whole at either level | open |
+| throughput | 1 result per cycle | 1.000 | 09e5f21, `signoff run` of both levels (bench) |
+| latency, PHY pins to result | at most 14 cycles | 13 | same |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% and 100%; slice 28/30 and 17/20, top 30/30 and 19/20 | same |
+| cells per slice (synthesis) | planned 22,000, at most 66,000 | 14,768 at `WINDOW` 3 | 09e5f21, `signoff run signoff/cmm_slice.toml` (size) |
+| cells at the top (synthesis) | planned 14,000, at most 42,000 | 8,220 | 09e5f21, `signoff run signoff/sorell_cmm.toml` (size) |
+| slice outline and utilization | 1:1.2 at 54% | 124.4 x 149.0 um (1:1.198); 54.7% placed, 55.2% routed | 09e5f21, slice sign-off run (placement) |
+| slice timing, every mode and corner | 0 ps or more | setup +12.6 ps, hold +12.2 ps (estimate) | 09e5f21, slice sign-off run; runs/slice_route.rst run 8 |
+| slice layout, DRC, LVS, static drop | clean; 0.7% | pass; drop 0.42% VDD, 0.41% VSS | same |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | same |
+| top timing, every mode and corner | 0 ps or more | setup +12.5 ps; hold -2.5 ps at FF, 3 endpoints | 09e5f21, `signoff run signoff/sorell_cmm.toml`; runs/top_route.rst |
+| top layout | clean | DRC and levels pass; 8 rail shorts to slice obstructions; LVS 8 shorts through the slices' shared tie net | same |
+| top electrical and clocks | limits of the sign-off configuration | 30 pins over the slew limit at SS; clock slew 169.6 ps at TT on 80 pins | same |
+| top channels and die | channels at most 12 um | 10.368 um; die 641.4 x 340.7 um, 74.6% | same (placement) |
+| static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | slice 0.42%; top VDD 2.64%, VSS 16.05% | both sign-off runs (ir) |
+| SLVT share | at most 35% of cells | slice 6.3% | 922c7a2, `make vt-share LEVEL=cmm_slice` |
+| scan chains | at most about 1,200 flops, balanced within 10% per level | slice 741, 742, 742; top 1,102, 1,102, 1,103 | 09e5f21, `make scan-shift` |
+| skew across levels | 30 ps at SS | not met: 45.2 ps inside the slice alone; top register spread 222 ps (sign-off figure) | `make skew`; top sign-off run (clocks) |
+| idle power | at most 15% of full load | slice 4.7% | `make idle-power` |
+| flat timing, both levels | 0 ps or more | slice alone: setup +13.4 ps, hold +12.2 ps | `make flat-timing LEVEL=cmm_slice` |
+| sign-off | SIGNOFF PASS at both levels | slice PASS; top FAIL on routing, ir, lvs, slack, clocks, electrical | both sign-off runs |
 
 ## Layout
 
@@ -75,26 +80,36 @@ signed off. The ASAP7 platform is read where it is installed
 `build/` holds every result and is not committed. The test command is
 `make test`.
 
+## Freeze
+
+The RTL is frozen at the RTL of commit 105322d, which the first complete pass
+used unchanged and which that pass gave no reason to change. The slice outline
+at freeze is 124.416 x 149.040 um (core 122.256 x 146.880 um). From the
+freeze on, an RTL change needs a reason from a report, a review finding or a
+failing test; CI runs the bench, coverage and mutants on every change
+(`make test`). See the status section of `doc/plan.rst`.
+
 ## Open
 
-* The slice reached GDS (runs/slice_route.rst) and passed part of
-  `signoff` (placement, grid, macros, clocks, constraints, exceptions); its
-  routing check, hold in shift and structure fail, and gate-level simulation,
-  equivalence, power, IR, DRC and LVS were not run. The top has not reached
-  GDS, so `signoff` has not run whole at either level, and flat timing, skew, IR sum and the scan shift
-  simulation on final netlists are not run. `signoff/pending` lists the
-  misses seen so far with their figures.
-* A routed slice's register clock spread alone exceeds the 30 ps skew
-  target across levels.
-* The top was placed on views of that first routed slice; its clock tree,
-  its own scan chains and its routing are not built on real views yet.
-* RTL freeze is not declared.
+* The top fails sign-off on six checks, each in `signoff/pending` with its
+  figure and cause (runs/top_route.rst): rail shorts and a VSS drop at the
+  spine's edge rows, which end exactly on the slice edges; LVS shorts through
+  the one tie net that drives both constant outputs of each slice; slew on
+  long spine nets; clock slew on the free-running top registers; hold
+  -2.5 ps on three scan paths; VDD drop 2.64%.
+* Skew across levels: the slice alone spreads 45.2 ps, the top's registers
+  222 ps, against 30 ps.
+* The own checks that need both levels (flat timing across the hierarchy,
+  skew, IR sum, idle power of the chip) are listed in `signoff/pending` with
+  the figures of their first runs.
 * The locked cell counts (44,000 per slice, 28,000 at the top) are twice the
   planned 22,000 and 14,000 of the requirements, which doubles the size
   check's allowance; this stands in `signoff/pending` as `lock_cells`.
 * `WINDOW` 2 is tested by the project's own target (`make bench-window2`),
   because `signoff` builds the design once and a second bench with a define
   ran against the `WINDOW` 3 netlist.
+* The stage stamps leave out `flow/gds.py`, so a change there alone does not
+  restream a GDS.
 
-The layout pictures of both placed levels are in `doc/images/`, written by
-`flow/image.tcl` (`make LEVEL-image`).
+The layout pictures of both levels, placed and routed, are in `doc/images/`,
+written by `flow/image.tcl` (`make LEVEL-image`).
