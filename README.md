@@ -38,12 +38,12 @@ builds are those of commit 09e5f21 (`make cmm_slice-views sorell_cmm-final`).
 | top layout | clean | DRC and levels pass; 8 rail shorts to slice obstructions; LVS 8 shorts through the slices' shared tie net | same |
 | top electrical and clocks | limits of the sign-off configuration | 30 pins over the slew limit at SS; clock slew 169.6 ps at TT on 80 pins | same |
 | top channels and die | channels at most 12 um | 10.368 um; die 641.4 x 340.7 um, 74.6% | same (placement) |
-| static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | slice 0.42%; top VDD 2.64%, VSS 16.05% | both sign-off runs (ir) |
-| SLVT share | at most 35% of cells | slice 6.3% | 922c7a2, `make vt-share LEVEL=cmm_slice` |
-| scan chains | at most about 1,200 flops, balanced within 10% per level | slice 741, 742, 742; top 1,102, 1,102, 1,103 | 09e5f21, `make scan-shift` |
-| skew across levels | 30 ps at SS | not met: 45.2 ps inside the slice alone; top register spread 222 ps (sign-off figure) | `make skew`; top sign-off run (clocks) |
+| static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | slice 0.42%; top VDD 2.64%, VSS 16.05%; summed VDD 3.05%, VSS 16.47% | both sign-off runs (ir); `make own-checks` (ir-sum) |
+| SLVT share | at most 35% of cells | 5.9% flat (slice 6.3%, top 0.8%) | 09e5f21 builds, `make own-checks` (vt-share) |
+| scan chains | at most about 1,200 flops, balanced within 10% per level | slice 741, 742, 742; top 1,102, 1,102, 1,103; all 27 shift through at the top | 09e5f21 builds, `make scan-shift` (PASS at both levels) |
+| skew across levels | 30 ps at SS | not met: 175.1 ps over both levels (45.2 ps inside the slice alone) | 09e5f21 builds, `make own-checks` (skew) |
 | idle power | at most 15% of full load | slice 4.7% | `make idle-power` |
-| flat timing, both levels | 0 ps or more | slice alone: setup +13.4 ps, hold +12.2 ps | `make flat-timing LEVEL=cmm_slice` |
+| flat timing, both levels | 0 ps or more | not met: setup -4.8 ps (func, SS), hold -2.5 ps (FF); slice alone +13.4 and +12.2 ps | 09e5f21 builds, `make own-checks` (flat-timing) |
 | sign-off | SIGNOFF PASS at both levels | slice PASS; top FAIL on routing, ir, lvs, slack, clocks, electrical | both sign-off runs |
 
 ## Layout
