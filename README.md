@@ -42,7 +42,7 @@ builds are those of commit 09e5f21 (`make cmm_slice-views sorell_cmm-final`).
 | SLVT share | at most 35% of cells | 5.9% flat (slice 6.3%, top 0.8%) | 09e5f21 builds, `make own-checks` (vt-share) |
 | scan chains | at most about 1,200 flops, balanced within 10% per level | slice 741, 742, 742; top 1,102, 1,102, 1,103; all 27 shift through at the top | 09e5f21 builds, `make scan-shift` (PASS at both levels) |
 | skew across levels | 30 ps at SS | not met: 175.1 ps over both levels (45.2 ps inside the slice alone) | 09e5f21 builds, `make own-checks` (skew) |
-| idle power | at most 15% of full load | slice 4.7% | `make idle-power` |
+| idle power | at most 15% of full load | 5.8% for the chip (slice 4.6%) | 09e5f21 builds, `make own-checks` (idle-power) |
 | flat timing, both levels | 0 ps or more | not met: setup -4.8 ps (func, SS), hold -2.5 ps (FF); slice alone +13.4 and +12.2 ps | 09e5f21 builds, `make own-checks` (flat-timing) |
 | sign-off | SIGNOFF PASS at both levels | slice PASS; top FAIL on routing, ir, lvs, slack, clocks, electrical | both sign-off runs |
 
@@ -99,9 +99,9 @@ failing test; CI runs the bench, coverage and mutants on every change
   -2.5 ps on three scan paths; VDD drop 2.64%.
 * Skew across levels: the slice alone spreads 45.2 ps, the top's registers
   222 ps, against 30 ps.
-* The own checks that need both levels (flat timing across the hierarchy,
-  skew, IR sum, idle power of the chip) are listed in `signoff/pending` with
-  the figures of their first runs.
+* Three own checks across both levels fail and stand in `signoff/pending`
+  with their figures: flat timing, skew and the IR sum. Scan shift, SLVT
+  share, idle power and the four-state run pass.
 * The locked cell counts (44,000 per slice, 28,000 at the top) are twice the
   planned 22,000 and 14,000 of the requirements, which doubles the size
   check's allowance; this stands in `signoff/pending` as `lock_cells`.
