@@ -89,6 +89,11 @@ equivalence, gate-level simulation, bench, coverage and mutants among it::
 Record had no row yet. The figures were then recorded with a run of the
 checks that make them (``--only ... --record``).
 
+With the crossings listed and the figures recorded, a second whole run on
+the same build ended open, with every remaining miss in ``signoff/pending``::
+
+   SIGNOFF OPEN sorell_cmm (not signed off): 24 passed; open: routing, ir, lvs, slack, clocks, electrical
+
 Next
 ----
 
@@ -96,8 +101,10 @@ Next
   the shorts and should reconnect the edge rows' ground.
 * Give the free-running registers a leaf tree of their own, and keep repair
   off clock nets.
-* Repair slew with a margin at routing. A scratch route with
-  ``repair_design -slew_margin 25 -cap_margin 20`` was started on the same
-  tree database.
+* Repair slew with a margin at routing. A scratch route of the same tree
+  database with ``repair_design -slew_margin 25 -cap_margin 20`` at routing
+  repaired 263 nets (60 before), routed clean, and its final report showed 7
+  pins over the slew limit at SS (worst 332 ps) against 30 (worst 435 ps),
+  with hold -2.8 ps on one path. That build was not judged by sign-off.
 * Name the clock script's nets apart from their buffers at the source.
 * Give each constant output of the slice its own tie cell.

@@ -11,7 +11,7 @@ the receive PHY. The top (`sorell_cmm`) holds the PHY interface, the
 distributor, the configuration decoder and the result merger, and returns one
 96-bit result per cycle, 13 cycles after the candidate leaves the PHY.
 
-**Status: the slice is signed off (`SIGNOFF PASS`); the top is not.** See
+**Status: the slice is signed off (`SIGNOFF PASS`); the top is not (`SIGNOFF OPEN`).** See
 the table below and `signoff/pending`. RTL freeze is declared (see Freeze).
 
 ![routed top level](doc/images/sorell_cmm_routed.png)
@@ -44,7 +44,7 @@ builds are those of commit 09e5f21 (`make cmm_slice-views sorell_cmm-final`).
 | skew across levels | 30 ps at SS | not met: 175.1 ps over both levels (45.2 ps inside the slice alone) | 09e5f21 builds, `make own-checks` (skew) |
 | idle power | at most 15% of full load | 5.8% for the chip (slice 4.6%) | 09e5f21 builds, `make own-checks` (idle-power) |
 | flat timing, both levels | 0 ps or more | not met: setup -4.8 ps (func, SS), hold -2.5 ps (FF); slice alone +13.4 and +12.2 ps | 09e5f21 builds, `make own-checks` (flat-timing) |
-| sign-off | SIGNOFF PASS at both levels | slice PASS; top FAIL on routing, ir, lvs, slack, clocks, electrical | both sign-off runs |
+| sign-off | SIGNOFF PASS at both levels | slice PASS; top OPEN (24 checks pass, routing, ir, lvs, slack, clocks and electrical stand in `signoff/pending`) | both sign-off runs, the top's after its crossings were listed and its figures recorded |
 
 ## Layout
 
