@@ -9,8 +9,9 @@ and the floorplan, clocking and power plan in *Sorell-CMM design
 specification*.
 
 These notes describe the views we intend to hand over and what the block
-expects at its pins. The views are not built yet. Figures that only a run can
-give are left open below and are filled in from the runs.
+expects at its pins. The figures below come from the first full pass through
+layout and sign-off, in which the slices are signed off and the top is not.
+The top's own views have not been written from that build yet.
 
 Hand-off views
 --------------
@@ -178,10 +179,15 @@ Chains 3s to 3s+2 run through slice s and chains 24 to 26 through the top.
 The scan flops have only an inverting output, so a chain inverts from flop to
 flop. ``scan_en`` must be held at 0 in functional operation. Shift runs at
 10 ns with ``scan_en`` held at 1. All clock gates open in shift through
-``scan_en``. The chain lengths are filled in from the scan run.
+``scan_en``. Chains 0 to 23 hold 741 or 742 flops and chains 24 to 26 hold
+1,102, 1,102 and 1,103, each with one lockup latch at its end.
 
 Figures
 -------
+
+The measured figures come from the builds of commit 09e5f21, the top's
+sign-off run (recorded in runs/top_route.rst) and ``make scan-shift
+own-checks``.
 
 .. list-table::
    :header-rows: 1
@@ -191,28 +197,28 @@ Figures
      - measured
    * - latency, PHY pins to result ports
      - at most 14 cycles
-     - not yet run
+     - 13 cycles
    * - setup and hold slack, both modes, SS and FF
      - 0 ps or more
-     - not yet run
+     - setup +12.5 ps, hold -2.5 ps at FF on three scan paths (top timed with the slice views); flat across both levels setup -4.8 ps, hold -2.5 ps
    * - result ports, from the mean clock arrival to the port
      - at most 493 ps
-     - not yet run
+     - within the budget in the top sign-off run
    * - clock insertion of the balanced group
      - from the tree
-     - not yet run
+     - 904 ps mean at SS
    * - static IR drop, ``VDD``, ``VSS``, ``VDD_PHY``
      - at most 2.5%
-     - not yet run
+     - 3.05%, 16.47% and 0.71%, summed over both levels
    * - idle standard-cell power
      - at most 15% of full load
-     - not yet run
+     - 5.8% of full load
    * - SLVT share
      - at most 35% of cells
-     - not yet run
+     - 5.9%
    * - longest scan chain
      - about 1,200 flops
-     - not yet run
+     - 1,103 flops
    * - die size
      - about 670 x 360 um
-     - not yet run
+     - 641.4 x 340.7 um
