@@ -69,6 +69,49 @@ proc with_test_enable_free {script} {
   }
 }
 
+# Options of repair_design that a level sets for a stage: a longest wire
+# before a repeater, and margins on the slew and load limits.
+proc repair_design_options {settings} {
+  upvar #0 $settings stage
+  set options {}
+  foreach {key flag} {max_wire_length -max_wire_length slew_margin -slew_margin cap_margin -cap_margin} {
+    if {[info exists stage($key)]} { lappend options $flag $stage($key) }
+  }
+  return $options
+}
+
+# Every net of the clock network: from each clock port forward through the
+# buffers, inverters and clock gates of the tree, up to the register and
+# macro clock pins.
+proc clock_network_nets {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend queue [$bterm getNet] }
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $found $net]} continue
+    dict set found $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB|CKINV|ICG)} $master] && ![$iterm isOutputSignal]} {
+        if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 proc save_stage {name} {
   global_connect
   write_db $::out/$name.odb

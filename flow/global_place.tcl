@@ -18,12 +18,16 @@ estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
 with_test_enable_free {
-  repair_design
+  repair_design {*}[repair_design_options place]
 }
 
 # SCAN CHAINS
 set first_chain [expr {[info exists place(scan_first_chain)] ? $place(scan_first_chain) : 0}]
 puts "scan chains: [scan_stitch $place(scan_chains) $place(scan_column) [kit_cell $place(lockup)] $first_chain]"
+
+# CONSTANT OUTPUTS
+# After the stitching, which hands some tied outputs to the chains.
+puts "tied outputs: [split_tied_outputs] given their own tie cell"
 
 save_stage 3_1_global
 report_stage 3_1_global

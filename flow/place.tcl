@@ -5,7 +5,7 @@ load_stage 3_1_global $place(corners)
 # The stitched scan nets are new since the last repair.
 estimate_parasitics -placement
 with_test_enable_free {
-  repair_design
+  repair_design {*}[repair_design_options place]
 }
 
 # LEGALISATION

@@ -12,8 +12,15 @@ global_route -congestion_report_file $reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED PARASITICS
+# The tree is final here: a long-wire buffer that repair put on a clock net
+# would sit outside its balance, so every clock net is left alone.
+set clock_nets [clock_network_nets]
+foreach net $clock_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+puts "route: [llength $clock_nets] clock nets kept from repair"
 with_test_enable_free {
-  repair_design
+  repair_design {*}[repair_design_options route]
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental

@@ -171,3 +171,55 @@ proc connect_output {net port} {
     $old rename ${port}_tie
   }
 }
+
+# ONE TIE CELL A CONSTANT OUTPUT
+# Synthesis holds every constant bit of the level with one tie cell, and the
+# stitching above leaves the constant outputs on that net. Two output ports on
+# one net would join the two top-level nets they drive inside this level, so
+# each constant output gets a tie cell of its own, placed by its pin, and the
+# first tie cell keeps the internal loads alone. An output that shares a net
+# with another output and is not constant stops the flow, since it has no
+# tie to copy.
+proc split_tied_outputs {} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    set ports [lmap bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} continue
+      set bterm
+    }]
+    if {![llength $ports]} continue
+    set tie ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tie $iterm
+      }
+    }
+    if {$tie eq ""} {
+      if {[llength $ports] > 1} {
+        error "outputs [lmap port $ports {$port getName}] share net [$net getName] and are not constant"
+      }
+      continue
+    }
+    if {[llength $ports] == 1 && [llength [$net getITerms]] == 1} continue
+    set master [[$tie getInst] getMaster]
+    set tie_pin [[$tie getMTerm] getName]
+    foreach bterm $ports {
+      set name [string trim [regsub -all {\W+} [$bterm getName] _] _]
+      set cell [odb::dbInst_create $block $master tie_$name]
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+      $bterm disconnect
+      set own [odb::dbNet_create $block tie_${name}_net]
+      $bterm connect $own
+      [$cell findITerm $tie_pin] connect $own
+      incr split
+    }
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [$tie getInst]
+      odb::dbNet_destroy $net
+    }
+  }
+  return $split
+}

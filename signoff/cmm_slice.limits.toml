@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 22000
 
 [[timing.clock]]
 name = "clk"
@@ -24,3 +24,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram7_128x64 = 3.0
 macro_mw.fakeram_256x128 = 6.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 18545

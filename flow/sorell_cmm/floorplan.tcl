@@ -88,11 +88,32 @@ foreach inst [$block getInsts] {
 # KEEP-OUTS
 # The PHY halo and the channels carry no cells. Rows are cut there and under
 # the macros, and hard blockages keep repair and tree buffers out as well.
+#
+# The slice rows' keep-outs come from the placed slices' boxes and reach one
+# row into the spine. A spine row that ended on a slice edge laid its M1 and
+# M2 rails half over the slice, whose obstructions reach its edge, and those
+# rails shorted to them.
 set halo $floorplan(phy_halo)
+set slice_rows {}
+foreach row_name {south north} first {0 4} {
+  set left Inf; set bottom Inf; set right -Inf; set top -Inf
+  for {set slice $first} {$slice < $first + 4} {incr slice} {
+    set box [[$block findInst u_slice$slice] getBBox]
+    set left [expr {min($left, [um [$box xMin]])}]
+    set bottom [expr {min($bottom, [um [$box yMin]])}]
+    set right [expr {max($right, [um [$box xMax]])}]
+    set top [expr {max($top, [um [$box yMax]])}]
+  }
+  if {$row_name eq "south"} {
+    set top [expr {$top + $floorplan(slice_row_inset) * $row_height}]
+  } else {
+    set bottom [expr {$bottom - $floorplan(slice_row_inset) * $row_height}]
+  }
+  lappend slice_rows [list $left $bottom $right $top]
+}
 set keepouts [list \
   [list $core_left [expr {$phy_bottom - $halo}] [expr {$phy_right + $halo}] [expr {$phy_top + $halo}]] \
-  [list $first_column $south_row $slices_right $spine_bottom] \
-  [list $first_column $north_row $slices_right $core_top]]
+  {*}$slice_rows]
 
 create_blockage -region [lindex $keepouts 0]
 foreach row_bottom [list $south_row $north_row] {

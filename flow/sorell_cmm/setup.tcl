@@ -58,6 +58,7 @@ set floorplan(channel_limit) 12.0
 set floorplan(east_room) 16.0
 set floorplan(row_min_width) 2.16
 set floorplan(pin_slot) 0.26
+set floorplan(slice_row_inset) 1         ;# spine rows kept off each slice edge
 
 # POWER GRID
 set pdn(rail_width) 0.018
@@ -95,6 +96,7 @@ set place(scan_first_chain) 24
 set place(scan_column) 8.64
 set place(lockup) DLLx1
 set place(wns_target) -47
+set place(max_wire_length) 150           ;# um, planned repeater spacing of the spine nets (doc/plan.rst)
 
 # CLOCK TREE
 set cts(corners) {slow fast}
@@ -115,6 +117,8 @@ set route(clock_layers) M4-M7
 set route(adjustment) 0.25
 set route(end_iterations) 20
 set route(setup_margin) 15                ;# ps, as at the slice
+set route(slew_margin) 25                 ;# %, extraction read 30 pins over the limit where global routes read none; a trial at 25/20 left 7
+set route(cap_margin) 20                  ;# %
 
 # FINISHING
 set finish(fill_cells) {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
