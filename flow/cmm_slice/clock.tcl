@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
-set buffer_master [find_master [kit_cell BUFx12]]
+set tree_vt [expr {[info exists cts(tree_vt)] ? $cts(tree_vt) : [lindex $vts 0]}]
+set buffer_master [find_master [kit_cell BUFx12 $tree_vt]]
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of its own and delay
@@ -15,9 +16,9 @@ foreach inst [$block getInsts] {
 }
 
 # REGISTER TREE
-# RVT buffers throughout, as for the flops.
-clock_tree_synthesis -root_buf [kit_cell BUFx12] \
-  -buf_list [lmap name $cts(buffers) {kit_cell $name}] \
+# Buffers of one flavour throughout, by default the flops' own.
+clock_tree_synthesis -root_buf [kit_cell BUFx12 $tree_vt] \
+  -buf_list [lmap name $cts(buffers) {kit_cell $name $tree_vt}] \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 
