@@ -18,12 +18,15 @@ if {[llength $slice_pins] != 8} {
   error "expected eight slice clock pins, found [llength $slice_pins]"
 }
 
+# The net takes the buffer's name with a suffix. A net named like its driver
+# loses its parasitics in a SPEF reader, which takes name:N for the
+# instance's pins.
 proc clock_buffer {master name x y input} {
   set buffer [odb::dbInst_create $::block $master $name]
   $buffer setLocation [dbu $x] [dbu $y]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   return $net
@@ -59,17 +62,104 @@ for {set index 0} {$index < $repeaters} {incr index} {
   set line [clock_buffer $trunk_master clkbuf_entry_$index $x $spine_y $line]
 }
 set register_net [clock_buffer $trunk_master clkbuf_registers [expr {$centre_x + 2.0}] $spine_y $line]
-foreach iterm $sinks {
-  $iterm connect $register_net
-}
 set register_root [$block findInst clkbuf_registers]
+
+# FREE-RUNNING REGISTERS
+# The valid flops and the reset registers run without a gate and lie spread
+# along the spine. Mixed with the gates, the builder hung them on mid-level
+# nets whose wires reach 150 um, at 170 ps of slew. They get a root buffer
+# of their own at their centroid, and the builder a leaf tree below it.
+set free_sinks {}
+set free_xs {}
+set free_ys {}
+foreach iterm $sinks {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    $iterm connect $register_net
+    continue
+  }
+  lappend free_sinks $iterm
+  lassign [$iterm getAvgXY] found x y
+  lappend free_xs [um $x]
+  lappend free_ys [um $y]
+}
+set free_x [expr {[tcl::mathfunc::min {*}$free_xs] / 2 + [tcl::mathfunc::max {*}$free_xs] / 2}]
+set free_y [expr {[tcl::mathfunc::min {*}$free_ys] / 2 + [tcl::mathfunc::max {*}$free_ys] / 2}]
+set free_net [clock_buffer $trunk_master clkbuf_free $free_x $free_y $register_net]
+foreach iterm $free_sinks {
+  $iterm connect $free_net
+}
+set free_root [$block findInst clkbuf_free]
+puts "free-running registers: [llength $free_sinks] on their own root"
 
 # REGISTER TREE
 # The PHY clock pin stays with the registers, so it is clustered with the
 # PHY interface flops beside it and shares their leaf.
 clock_tree_synthesis -root_buf [kit_cell BUFx12] \
   -buf_list [lmap name $cts(buffers) {kit_cell $name}] \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter $cts(leaf_diameter) -repair_clock_nets
+
+# WIDE LEAVES
+# The builder clusters no sinks on these small nets, so a leaf of the gated
+# channel and station trees, or of the free-running tree, can reach 150 um
+# along the spine, or hang far from its driver, and read up to 170 ps of
+# slew at TT. Every leaf whose driver and registers span more than
+# $cts(leaf_span) um is split into square bins of that size, and each bin
+# gets a leaf buffer of its own, so all registers of the leaf stay one
+# buffer deeper alike.
+set leaf_master [find_master [kit_cell $cts(leaf_buffer)]]
+set split_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDFH|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] < 2} continue
+  set xs {}
+  set ys {}
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs [um $x]
+    lappend ys [um $y]
+  }
+  set left [tcl::mathfunc::min {*}$xs]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  set span_xs [concat $xs [um $driver_x]]
+  set span_ys [concat $ys [um $driver_y]]
+  set span [expr {[tcl::mathfunc::max {*}$span_xs] - [tcl::mathfunc::min {*}$span_xs] \
+    + [tcl::mathfunc::max {*}$span_ys] - [tcl::mathfunc::min {*}$span_ys]}]
+  if {$span <= $cts(leaf_span)} continue
+  set bins [dict create]
+  foreach iterm $registers x $xs y $ys {
+    set bin [list [expr {int(($x - $left) / $cts(leaf_span))}] [expr {int(($y - $bottom) / $cts(leaf_span))}]]
+    dict lappend bins $bin [list $iterm $x $y]
+  }
+  set index 0
+  dict for {bin members} $bins {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      lassign $member iterm x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set name clkbuf_leaf_[regsub -all {\W+} [$net getName] _]_$index
+    set count [llength $members]
+    set leaf [clock_buffer $leaf_master $name [expr {$sum_x / $count}] [expr {$sum_y / $count}] $net]
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    incr index
+  }
+  incr split_leaves
+}
+puts "wide leaves: $split_leaves split"
 
 # GATED BRANCHES
 # The builder balances the clock gates' pins rather than the registers below
@@ -102,6 +192,7 @@ proc gate_above {iterm} {
 
 proc under_register_root {inst} {
   while {1} {
+    if {$inst eq $::free_root} { return 0 }
     if {$inst eq $::register_root} { return 1 }
     if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
     set inst [clock_driver [$inst findITerm A]]
@@ -187,11 +278,25 @@ dict for {gate pins} $gated {
   dict set chains $gate [retap $gate [expr {$gate_target - $below}] t]
 }
 
+# The free-running registers have a shallow tree of their own, and some
+# gated groups cannot come as early as they do, however near their tap. The
+# latest group after the first moves sets the target, and the free-running
+# root is delayed to it further down.
+estimate_parasitics -placement
+set means [lmap pins [dict values $gated] {group_mean $pins}]
+set gate_target [expr {max($gate_target, [tcl::mathfunc::max {*}$means] - $cts(gate_tolerance))}]
+
 # Each pass adds or takes off delay buffers where a group is still off by more
-# than the tolerance. A late group with no delay left is moved to an earlier
-# tap, once. The tolerance is over half a buffer, or groups swap a buffer in
-# and out on every pass.
-set retapped [dict create]
+# than the tolerance, and moves a late group with no delay left to an earlier
+# tap. A buffer moves a group by 25 to 50 ps, depending on the wire it adds,
+# so every group keeps the step that its last change measured and changes
+# only by the whole buffers that bring it closer. A change also moves the
+# other groups on the same tap net, so each group changes at most
+# $cts(gate_changes) times. With one fixed step and no such limit, groups
+# swapped a buffer in and out on every pass.
+set changes [dict create]
+set steps [dict create]
+set moves [dict create]
 for {set pass 0} {$pass < $cts(gate_passes)} {incr pass} {
   estimate_parasitics -placement
   set worst 0.0
@@ -199,16 +304,25 @@ for {set pass 0} {$pass < $cts(gate_passes)} {incr pass} {
   dict for {gate chain} $chains {
     set error [expr {[group_mean [dict get $gated $gate]] - $gate_target}]
     if {abs($error) > abs($worst)} { set worst $error }
+    if {[dict exists $moves $gate]} {
+      lassign [dict get $moves $gate] before count
+      set measured [expr {abs($error - $before) / $count}]
+      if {$measured > 5.0} { dict set steps $gate $measured }
+      dict unset moves $gate
+    }
     if {abs($error) <= $cts(gate_tolerance)} continue
-    if {$error > 0 && [dict exists $retapped $gate]} continue
-    set steps [expr {max(1, int(abs($error) / $cts(gate_step)))}]
+    if {[dict exists $changes $gate] && [dict get $changes $gate] >= $cts(gate_changes)} continue
+    set step [expr {[dict exists $steps $gate] ? [dict get $steps $gate] : $cts(gate_step)}]
+    set count [expr {round(abs($error) / $step)}]
+    if {$count == 0 || abs(abs($error) - $count * $step) >= abs($error)} continue
     if {$error < 0} {
-      for {set step 0} {$step < $steps} {incr step} {
-        set chain [add_delay $gate $chain p${pass}_$step]
+      for {set index 0} {$index < $count} {incr index} {
+        set chain [add_delay $gate $chain p${pass}_$index]
       }
-    } elseif {[llength $chain] >= $steps} {
+      dict set moves $gate [list $error $count]
+    } elseif {[llength $chain] >= $count} {
       set clock_pin [[$block findInst $gate] findITerm CLK]
-      for {set step 0} {$step < $steps} {incr step} {
+      for {set index 0} {$index < $count} {incr index} {
         set last [lindex $chain end]
         set feed [[$last findITerm A] getNet]
         set net [[$last findITerm Y] getNet]
@@ -218,6 +332,7 @@ for {set pass 0} {$pass < $cts(gate_passes)} {incr pass} {
         $clock_pin connect $feed
         set chain [lrange $chain 0 end-1]
       }
+      dict set moves $gate [list $error $count]
     } else {
       set wanted [expr {[pin_arrival $gate/CLK] - $error}]
       set clock_pin [[$block findInst $gate] findITerm CLK]
@@ -231,13 +346,32 @@ for {set pass 0} {$pass < $cts(gate_passes)} {incr pass} {
       }
       $clock_pin connect $feed
       set chain [retap $gate $wanted r$pass]
-      dict set retapped $gate 1
     }
+    dict incr changes $gate
+    puts [format "gate balance: %s %+.1f ps, step %.1f ps, %d buffers in its chain" $gate $error $step [llength $chain]]
     dict set chains $gate $chain
     incr changed
   }
   puts [format "gate balance: pass %d, target %.1f ps, worst group %+.1f ps, %d groups changed" $pass $gate_target $worst $changed]
   if {!$changed} break
+}
+set means [lmap pins [dict values $gated] {group_mean $pins}]
+puts [format "gate balance: group means %.1f to %.1f ps, free-running registers %.1f ps" \
+  [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [group_mean $free_pins]]
+
+# FREE-RUNNING ROOT
+# Delay buffers in front of the free-running root bring those registers to
+# the groups' target.
+set free_input [$free_root findITerm A]
+for {set stage 0} {$stage < $cts(delay_limit)} {incr stage} {
+  estimate_parasitics -placement
+  set error [expr {[group_mean $free_pins] - $gate_target}]
+  puts [format "free-running root: %d delay buffers, %+.1f ps from the gated groups' target" $stage $error]
+  if {$error > -$cts(gate_tolerance)} break
+  lassign [$free_input getAvgXY] found x y
+  set delay [clock_buffer $delay_master delaybuf_free_$stage [expr {[um $x] - 1.0}] [um $y] [$free_input getNet]]
+  $free_input disconnect
+  $free_input connect $delay
 }
 
 # PHY LEAF

@@ -96,7 +96,7 @@ set place(scan_first_chain) 24
 set place(scan_column) 8.64
 set place(lockup) DLLx1
 set place(wns_target) -47
-set place(max_wire_length) 150           ;# um, planned repeater spacing of the spine nets (doc/plan.rst)
+set place(max_wire_length) 100           ;# um, planned repeater spacing of the spine nets (doc/plan.rst)
 
 # CLOCK TREE
 set cts(corners) {slow fast}
@@ -107,7 +107,11 @@ set cts(slice_latency) 462               ;# ps, mean slice register clock behind
 set cts(balance_tolerance) 10
 set cts(gate_step) 25                    ;# ps, a BUFx4 delay buffer before a gate at SS
 set cts(gate_tolerance) 15
-set cts(gate_passes) 8
+set cts(gate_passes) 12
+set cts(gate_changes) 4
+set cts(leaf_diameter) 30                 ;# um
+set cts(leaf_span) 30                     ;# um, width plus height of a leaf's registers
+set cts(leaf_buffer) BUFx8
 set cts(delay_limit) 40
 set cts(repeater_distance) 80.0
 
@@ -124,3 +128,4 @@ set route(cap_margin) 20                  ;# %
 set finish(fill_cells) {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 set finish(block_gds) {cmm_slice build/cmm_slice/6_final.gds}
 set finish(black_boxes) {cmm_rx_phy}   ;# the PHY has abstract and timing views only
+set finish(eco_hold_margin) 8             ;# ps, the last sign-off missed by 2.5 ps, and the flat run reads a little worse
