@@ -78,20 +78,107 @@ signoff-runs:
 build/sorell_cmm/1_synth.odb: | build/cmm_slice/views/done
 
 # HAND-OFF VIEWS
-# GDS, abstract, Liberty per corner, netlist, SPEF and SDC of the top level,
-# with the slice's own views beside them.
+# Views of both levels from their final databases and views, the PHY views as
+# committed, and a manifest. The SDC and GDS checks must pass first.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CHECKS := $(BUILD)/handoff_checks
+HANDOFF_LEVELS := cmm_slice sorell_cmm
+HANDOFF_CORNERS := ss tt ff
+PHY_FILES := cmm_rx_phy.lef cmm_rx_phy_ss.lib cmm_rx_phy_tt.lib cmm_rx_phy_ff.lib cmm_rx_phy.v cmm_rx_phy_model.sv cmm_phy_feed_pkg.sv
+HANDOFF_FILES := README $(PHY_FILES) $(foreach level,$(HANDOFF_LEVELS), \
+  $(level).gds $(level).lef $(level).v $(level)_pg.v $(level)_func.sdc $(level)_shift.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef))
+HANDOFF_PASSES := $(HANDOFF_CHECKS)/gds.log $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECKS)/$(level)_func.log $(HANDOFF_CHECKS)/$(level)_shift.log)
+HANDOFF_RUN = env LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) $(OPENROAD)
+SDC_SCRIPTS := scripts/handoff/sdc.tcl scripts/handoff/slacks.tcl
 
-handoff: sorell_cmm-views cmm_slice-views
-	mkdir -p $(HANDOFF)
-	cp build/sorell_cmm/6_final.gds $(HANDOFF)/sorell_cmm.gds
-	cp build/sorell_cmm/6_final.v $(HANDOFF)/sorell_cmm.v
-	cp build/sorell_cmm/6_final.spef $(HANDOFF)/sorell_cmm.spef
-	cp build/sorell_cmm/views/* $(HANDOFF)/
-	cp build/cmm_slice/6_final.gds build/cmm_slice/6_final.v build/cmm_slice/6_final.spef $(HANDOFF)/ 2>/dev/null; \
-	for file in gds v spef; do mv $(HANDOFF)/6_final.$$file $(HANDOFF)/cmm_slice.$$file; done
-	cp build/cmm_slice/views/* $(HANDOFF)/
-	cp constraints/sorell_cmm_func.sdc constraints/sorell_cmm_shift.sdc views/cmm_rx_phy.lef views/cmm_rx_phy_*.lib $(HANDOFF)/
+handoff: $(HANDOFF)/MANIFEST.csv
+
+$(HANDOFF)/MANIFEST.csv: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_PASSES) scripts/handoff/manifest.py FORCE
+	python3 scripts/handoff/manifest.py $(HANDOFF) $@ $(HANDOFF_FILES)
+
+$(HANDOFF)/README: scripts/handoff/README
+	mkdir -p $(@D)
+	cp $< $@
+
+# LAYOUT
+$(HANDOFF)/%.gds: build/%/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_CHECKS)/gds.log: $(HANDOFF)/sorell_cmm.gds $(HANDOFF)/cmm_slice.gds scripts/handoff/gds_check.py
+	mkdir -p $(@D)
+	$(RUN) $@.tmp $(PYTHON) scripts/handoff/gds_check.py $(HANDOFF)/sorell_cmm.gds $(HANDOFF)/cmm_slice.gds
+	mv $@.tmp $@
+
+# ABSTRACT AND LIBERTY
+$(HANDOFF)/%.lef: build/%/views/done
+	mkdir -p $(@D)
+	cp build/$*/views/$*.lef $@
+
+$(HANDOFF)/%_ss.lib: build/%/views/done
+	mkdir -p $(@D)
+	cp build/$*/views/$*_slow.lib $@
+$(HANDOFF)/%_tt.lib: build/%/views/done
+	mkdir -p $(@D)
+	cp build/$*/views/$*_typical.lib $@
+$(HANDOFF)/%_ff.lib: build/%/views/done
+	mkdir -p $(@D)
+	cp build/$*/views/$*_fast.lib $@
+
+# NETLISTS
+$(HANDOFF)/%.v $(HANDOFF)/%_pg.v: build/%/6_final.gds scripts/handoff/netlist.tcl
+	mkdir -p $(@D) $(HANDOFF_CHECKS)
+	$(RUN) $(HANDOFF_CHECKS)/$*_netlist.log env HANDOFF=$(HANDOFF) $(call HANDOFF_RUN,$*) scripts/handoff/netlist.tcl
+
+# PARASITICS
+# The kit has one set of extraction rules, so every corner gets the same SPEF.
+$(HANDOFF)/%_ss.spef $(HANDOFF)/%_tt.spef $(HANDOFF)/%_ff.spef: build/%/6_final.gds
+	mkdir -p $(@D)
+	for corner in $(HANDOFF_CORNERS); do cp build/$*/6_final.spef $(HANDOFF)/$*_$$corner.spef; done
+
+# CONSTRAINTS
+# Each mode is written at SS from the final database and read back on the
+# hand-off netlist, where it must time the design as the project SDC does.
+$(HANDOFF)/cmm_slice_%.sdc: constraints/cmm_slice_%.sdc build/cmm_slice/6_final.gds $(SDC_SCRIPTS)
+	mkdir -p $(@D) $(HANDOFF_CHECKS)
+	$(RUN) $(HANDOFF_CHECKS)/cmm_slice_$*_write.log env MODE=$* SDC_OUT=$@ SLACKS=$(HANDOFF_CHECKS)/cmm_slice_$*.slack $(call HANDOFF_RUN,cmm_slice) scripts/handoff/sdc.tcl
+$(HANDOFF)/sorell_cmm_%.sdc: constraints/sorell_cmm_%.sdc build/sorell_cmm/6_final.gds $(SDC_SCRIPTS)
+	mkdir -p $(@D) $(HANDOFF_CHECKS)
+	$(RUN) $(HANDOFF_CHECKS)/sorell_cmm_$*_write.log env MODE=$* SDC_OUT=$@ SLACKS=$(HANDOFF_CHECKS)/sorell_cmm_$*.slack $(call HANDOFF_RUN,sorell_cmm) scripts/handoff/sdc.tcl
+
+$(HANDOFF_CHECKS)/cmm_slice_%.log: $(HANDOFF)/cmm_slice_%.sdc $(HANDOFF)/cmm_slice.v scripts/handoff/sdc_check.tcl
+	$(RUN) $@.tmp env SDC=$< SLACKS=$(HANDOFF_CHECKS)/cmm_slice_$*.slack NETLIST=$(HANDOFF)/cmm_slice.v SPEF=$(HANDOFF)/cmm_slice_ss.spef $(call HANDOFF_RUN,cmm_slice) scripts/handoff/sdc_check.tcl
+	mv $@.tmp $@
+$(HANDOFF_CHECKS)/sorell_cmm_%.log: $(HANDOFF)/sorell_cmm_%.sdc $(HANDOFF)/sorell_cmm.v scripts/handoff/sdc_check.tcl
+	$(RUN) $@.tmp env SDC=$< SLACKS=$(HANDOFF_CHECKS)/sorell_cmm_$*.slack NETLIST=$(HANDOFF)/sorell_cmm.v SPEF=$(HANDOFF)/sorell_cmm_ss.spef $(call HANDOFF_RUN,sorell_cmm) scripts/handoff/sdc_check.tcl
+	mv $@.tmp $@
+
+# RECEIVE PHY
+# The committed views are handed over. Their generator writes into
+# build/phy_views, which the top's sign-off configuration compares with them.
+$(addprefix $(HANDOFF)/,cmm_rx_phy.lef cmm_rx_phy_ss.lib cmm_rx_phy_tt.lib cmm_rx_phy_ff.lib): $(HANDOFF)/%: views/%
+	mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/cmm_rx_phy.v: rtl/cmm_rx_phy.v
+	mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/cmm_rx_phy_model.sv $(HANDOFF)/cmm_phy_feed_pkg.sv: $(HANDOFF)/%: tb/%
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: phy-views
+phy-views: $(BUILD)/phy_views/done
+
+# The sign-off runs compare the committed PHY views with this build.
+signoff-runs: $(BUILD)/phy_views/done
+
+$(BUILD)/phy_views/done: views/gen_phy_views.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $< $(@D)/
+	tclsh $(@D)/gen_phy_views.tcl
+	touch $@
 
 clean:
 	rm -rf $(BUILD)/*

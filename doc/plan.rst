@@ -575,6 +575,21 @@ offer about 1,040, 830 and 625 horizontal tracks, 2,495 in all. The section
 takes about 39% of them, or 67% of M4 and M6 alone, and M2 takes the rest
 beside the local wiring of the spine cells.
 
+Repeaters
+---------
+
+Spine nets run up to 480 um, and the kit estimates wires at 32 ohm and
+0.17 fF per um. Placement buffers every net at 100 um at most. A BUFx4 at SS
+(about 1.6 kohm of drive and 3.6 ps of output transition per fF) then sees
+17 fF of wire and gives about 86 ps of transition at its output and about
+110 ps at the far end. That is under half of the 240 ps that repair at
+routing aims for, with its 25% margin below the 320 ps limit, so weaker
+drivers fit too. At 150 um the far end reaches about 190 ps, and at 200 um
+about 300 ps.
+
+The slice views carry the kit's 320 ps limit on their input pins, so repair
+sees a slice input like any cell input.
+
 Timing budgets
 --------------
 

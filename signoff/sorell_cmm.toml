@@ -35,6 +35,12 @@ model = ["models/fakeram7_128x64.v"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 
+# The PHY views are written by views/gen_phy_views.tcl, which make phy-views
+# runs into build/phy_views.
+[[rebuilt]]
+committed = "views/cmm_rx_phy*"
+built = "build/phy_views/cmm_rx_phy*"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -101,7 +101,7 @@ set place(max_wire_length) 100           ;# um, planned repeater spacing of the 
 # CLOCK TREE
 set cts(corners) {slow fast}
 set cts(buffers) {BUFx4 BUFx8 BUFx12}
-set cts(hold_margin) 25                  ;# ps, the slice's routed hold came out 22 ps below its estimate
+set cts(hold_margin) 35                  ;# ps, extraction read top scan paths 27.5 ps below their global-route hold
 set cts(delay_buffer) BUFx4
 set cts(slice_latency) 462               ;# ps, mean slice register clock behind its pin at SS (routed slice, sign-off figure clock_arrival_clk_func_SS)
 set cts(balance_tolerance) 10
@@ -128,4 +128,3 @@ set route(cap_margin) 20                  ;# %
 set finish(fill_cells) {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 set finish(block_gds) {cmm_slice build/cmm_slice/6_final.gds}
 set finish(black_boxes) {cmm_rx_phy}   ;# the PHY has abstract and timing views only
-set finish(eco_hold_margin) 8             ;# ps, the last sign-off missed by 2.5 ps, and the flat run reads a little worse
