@@ -65,6 +65,7 @@ set place(wns_target) -47
 # CLOCK TREE
 set cts(corners) {slow fast}
 set cts(buffers) {BUFx4 BUFx8 BUFx12}
+set cts(tree_vt) LVT                     ;# insertion 425 ps against 482 in RVT at SS
 set cts(hold_margin) 40                  ;# ps, routed hold came out 22 ps below the estimate
 set cts(sram_lead) 100                 ;# ps the SRAM clock leads the registers at SS
 set cts(free_branch_trim) 2              ;# delay buffers taken off the free-running branch
