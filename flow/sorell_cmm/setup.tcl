@@ -103,7 +103,7 @@ set cts(corners) {slow fast}
 set cts(buffers) {BUFx4 BUFx8 BUFx12}
 set cts(hold_margin) 35                  ;# ps, extraction read top scan paths 27.5 ps below their global-route hold
 set cts(delay_buffer) BUFx4
-set cts(slice_latency) 462               ;# ps, mean slice register clock behind its pin at SS (routed slice, sign-off figure clock_arrival_clk_func_SS)
+set cts(slice_latency) 417               ;# ps, mean slice register clock behind its pin at SS with the late derate (LVT slice tree, routed)
 set cts(balance_tolerance) 10
 set cts(gate_step) 25                    ;# ps, a BUFx4 delay buffer before a gate at SS
 set cts(gate_tolerance) 15
