@@ -1,224 +1,478 @@
 Sorell-CMM integration notes
 ============================
 
-Sorell-CMM is delivered as one hard block, ``sorell_cmm``, of about
-670 x 360 um in ASAP7. It contains the eight matcher slices as hardened
-instances (``u_slice0`` to ``u_slice7``) and the receive PHY as a black box at
-``u_phy``. The ports and their behaviour are given in *Sorell-CMM interface*,
-and the floorplan, clocking and power plan in *Sorell-CMM design
-specification*.
+Sorell-CMM is delivered as one hard block, ``sorell_cmm``, 641.358 x 340.740 um
+in ASAP7. It holds the eight matcher slices as hardened instances
+(``u_slice0`` to ``u_slice7``) and the receive PHY as a black box at
+``u_phy``. Port behaviour is given in *Sorell-CMM interface*, and the
+floorplan, clocking and power plan in *Sorell-CMM design specification*.
 
-These notes describe the views we intend to hand over and what the block
-expects at its pins. The figures below come from the first full pass through
-layout and sign-off, in which the slices are signed off and the top is not.
-The top's own views have not been written from that build yet.
+The slice is signed off. The top is not: its sign-off ends OPEN, with the
+misses listed under Known limits. Every figure here comes from the builds of
+commit 09e5f21 and names the run that gave it. The runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it is
+   * - ``top_open``
+     - ``signoff run signoff/sorell_cmm.toml`` on the final top database, in
+       sign-off run folder ``top_open``
+   * - ``cmm_slice``
+     - ``signoff run signoff/cmm_slice.toml`` on the final slice database, in
+       sign-off run folder ``cmm_slice``
+   * - hand-off
+     - ``make handoff`` on the same two databases (folder ``build/handoff``)
+   * - scan-shift
+     - ``make scan-shift`` on the final netlists of both levels
+   * - own-checks
+     - ``make own-checks`` (flat timing, skew, SLVT share, IR sum) on both
+       final databases
+   * - idle-power
+     - the power sessions and the summary step of ``make idle-power``, with
+       the clock-network breakdown, on the activity of its workload run on
+       both final netlists (run folder ``checks_idle/breakdown``, run record
+       *Idle power breakdown*)
 
 Hand-off views
 --------------
 
-``make`` writes the top-level views under ``build/sorell_cmm/views/`` and the
-slice views under ``build/cmm_slice/views/``. The build folder is not part of
-the repository, so the views are rebuilt from a checkout.
+``make handoff`` copies or writes every view into ``build/handoff/`` and ends
+with ``MANIFEST.csv``, which gives the size and SHA-256 of each file. Before
+the manifest is written, the top GDS is checked for its eight slice
+instances, the PHY instance and a merged slice that matches the slice GDS
+shape for shape, and each SDC is read back on the hand-off netlist, where it must give
+the same slacks as the project constraints.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 34 50
+   :widths: 38 62
 
-   * - view
-     - file
+   * - file
      - content
-   * - layout
-     - ``sorell_cmm.gds``
-     - top level with the eight slice layouts merged. The PHY cell is an empty
-       frame, and its layout comes from the SerDes team.
-   * - abstract
-     - ``sorell_cmm.lef``
-     - outline, pins, routing blockages and supply pins
-   * - timing
-     - ``sorell_cmm_ss.lib``, ``sorell_cmm_tt.lib``, ``sorell_cmm_ff.lib``
-     - one Liberty view per corner
-   * - netlist
-     - ``sorell_cmm.v``
-     - final netlist with scan, slices and PHY as instances
-   * - parasitics
-     - ``sorell_cmm_ss.spef``, ``sorell_cmm_tt.spef``, ``sorell_cmm_ff.spef``
-     - extracted parasitics of the top level, one file per corner
-   * - constraints
-     - ``sorell_cmm_func.sdc``, ``sorell_cmm_shift.sdc``
-     - the committed constraints of the two modes
+   * - ``sorell_cmm.gds``, ``cmm_slice.gds``
+     - top level with the eight slices merged, and the slice alone
+   * - ``LEVEL.lef``
+     - outline, pins, routing obstructions and supply pins
+   * - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model per corner, each written in a session with its corner
+       alone
+   * - ``LEVEL.v``, ``LEVEL_pg.v``
+     - netlist without physical cells (timing, simulation), and with every
+       cell and its supply pins (LVS)
+   * - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - extracted parasitics
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of both modes with the port delays resolved at SS
+   * - ``cmm_rx_phy.lef``, ``cmm_rx_phy_*.lib``, ``cmm_rx_phy.v``,
+       ``cmm_rx_phy_model.sv``, ``cmm_phy_feed_pkg.sv``
+     - the PHY views we wrote from the datasheet figures, a port-only stub,
+       and the simulation model with the package through which a testbench
+       feeds it
 
-The corners are those of the ASAP7 libraries:
+Points that integration must know:
 
-.. list-table::
-   :header-rows: 1
+* The kit has one set of extraction rules, so the three SPEF files of a level
+  hold the same extraction under each corner's name.
+* The project constraints place port delays relative to the mean clock
+  arrival at the registers. The hand-off SDC carries those delays as plain
+  numbers, resolved with the SS arrivals of the final layout. They are exact
+  at SS only. The tree is faster at TT and FF, where the same numbers make
+  input hold and output setup optimistic.
+* The ``cmm_rx_phy`` cell in the top GDS is an empty frame, and the PHY layout
+  must be merged in its place. The SRAM cells in the slice are empty too,
+  because the kit has no layout for them.
+* The SRAMs have typical-only timing views, which the slice constraints
+  derate by 10%. Every figure that rests on them is an estimate.
 
-   * - corner
-     - supply
-     - temperature
-   * - SS
-     - 0.63 V
-     - 100 C
-   * - TT
-     - 0.70 V
-     - 25 C
-   * - FF
-     - 0.77 V
-     - 0 C
+The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT at
+0.70 V and 25 C, FF at 0.77 V and 0 C.
 
-Each Liberty view is written in a session with its corner alone. With several
-corners loaded, the fast view takes the slow clock-to-output and hides hold
-misses at the chip level.
+Pins
+----
 
-The SRAMs inside the slices have typical-only views. Their paths are timed
-with a 10% derate, so the SRAM-related figures in these views are estimates.
-
-Receive PHY views
------------------
-
-We wrote the PHY's abstract, timing views and simulation model from the
-SerDes team's datasheet figures, since the PHY itself is a black box here.
-The LEF and the three Liberty views are in ``views/`` with the script that
-generates them, the simulation model is in ``tb/`` and a stub with ports only
-is in ``rtl/``. The views assume:
+Every signal pin is on the east edge (x = 641.358 um), alternating between
+M4 and M6 on a slot of about 0.26 um, between y = 150.6 and 190.4 um. The
+spine runs between y = 150.12 and 190.62 um, so the pins face it. Positions
+are pin centres from the die origin, taken from ``sorell_cmm.lef`` of the
+hand-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 10 12 22 30
 
-   * - item
-     - assumption
-   * - outline
-     - 60 x 180 um, on the west die edge, centered on the spine
-   * - pins
-     - on the east edge on M4 and M6, map channels 0 to 3 on the south half,
-       channels 4 to 7 on the north half, channel 8, controls and ``clk`` at
-       the middle
-   * - clock
-     - 120 ps of internal insertion, already inside the timing arcs
-   * - outputs
-     - valid 240 ps after the clock pin (SS and TT views), held 50 ps (FF
-       view)
-   * - control inputs
-     - 80 ps setup and 25 ps hold, referenced to the clock pin
-   * - keep-out
-     - 10 um halo free of cells, M1 to M7 blocked over the PHY except for a
-       pin access strip along its east edge
-   * - supply
-     - ``VDD_PHY`` and ``VSS`` on M8 stripes over the whole PHY, 150 mW
-       from ``VDD_PHY``
+   * - pin
+     - side
+     - layer
+     - position y (um)
+     - order, south to north
+   * - ``scan_out[26:0]``
+     - east
+     - M4, M6
+     - 150.588 to 157.356
+     - bit 26 first (M4), bit 0 last (M4)
+   * - ``result_data[0]`` to ``[48]``
+     - east
+     - M6, M4
+     - 157.648 to 170.128
+     - bit 0 first (M6), ascending
+   * - ``clk``
+     - east
+     - M4
+     - 170.364
+     - between ``result_data[48]`` and ``result_valid``
+   * - ``result_valid``
+     - east
+     - M6
+     - 170.640
+     -
+   * - ``result_data[95]`` to ``[49]``
+     - east
+     - M4, M6
+     - 170.892 to 182.844
+     - bit 95 first (M4), descending
+   * - ``rst_n``
+     - east
+     - M6
+     - 183.120
+     -
+   * - ``scan_en``
+     - east
+     - M4
+     - 183.372
+     -
+   * - ``scan_in[26:0]``
+     - east
+     - M6, M4
+     - 183.632 to 190.416
+     - bit 0 first (M6), ascending
+   * - ``VDD``, ``VSS``, ``VDD_PHY``
+     - top face
+     - M9
+     - under the bumps
+     - see Supplies and bumps
 
-If the delivered PHY differs from these figures, the views must be generated
-again and the PHY-strip timing checked again, because the hold margins there
-are a few tens of picoseconds.
+The block routes signals up to M7 and uses M8 and M9 for power only, so no
+chip-level signal can pass over it.
 
 Clock
 -----
 
-``clk`` enters on the east edge at the spine. It is the only clock of the
-block. It runs at 1.0625 GHz (941 ps) in ``func`` and at 100 MHz in
-``shift``. The block's timing allows 28 ps of setup uncertainty and 8 ps of
-hold uncertainty for jitter and for skew outside the block.
+``clk`` is the only clock. It runs at 1.0625 GHz (941 ps) in ``func`` and at
+100 MHz in ``shift``. The constraints allow 28 ps of setup and 8 ps of hold
+uncertainty for jitter and for skew outside the block. One tree from the
+``clk`` pin feeds the slices, the top registers and the PHY clock pin, so the
+chip delivers no separate clock to the PHY.
 
-Inside the block one balanced tree feeds the slice and top registers,
-the result port registers included. The PHY is
-clocked from the block's tree, so the chip delivers no separate clock to it.
-The insertion delay from the ``clk`` pin to each group is filled in from the
-clock-tree run.
+.. list-table:: Clock insertion from the ``clk`` pin (ps)
+   :header-rows: 1
 
-Reset
------
+   * - corner
+     - mean at the registers
+     - shortest tree path
+     - longest tree path
+   * - SS
+     - 904.4
+     - 443.2
+     - 979.7
+   * - TT
+     - 654.2
+     - 337.5
+     - 732.0
+   * - FF
+     - 508.7
+     - 273.0
+     - 586.5
+
+The mean is taken over the 3,310 top registers, with the slices as their
+Liberty views, and it is the arrival that the constraints reference. It comes
+from the clocks check of run ``top_open`` (figures
+``clock_arrival_clk_func_SS_ns`` and so on). The shortest and longest paths
+are the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
+``clk`` pin in the hand-off Liberty of each corner. Timed flat across both
+levels at SS with late arrivals (own-checks, skew), the top registers arrive
+between 889.5 and 1064.6 ps (mean 961.4 ps), the slice registers between
+977.5 and 1043.4 ps, and the PHY clock pin at 994.3 ps.
+
+Port budgets
+------------
+
+Both port budgets count from the mean clock arrival at the block's registers,
+not from the edge at the ``clk`` pin. This is how the functional constraints
+of the top place them, and sign-off times them that way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 16 22 22
+
+   * - port
+     - constraint in ``func``
+     - inside the block
+     - hand-off SDC at SS, from the ``clk`` edge
+     - hand-off Liberty at SS
+   * - ``rst_n``
+     - input delay 470 ps max, 0 ps min
+     - 443 ps (941 - 28 - 470)
+     - 1432.8 ps max, 846.0 ps min
+     - setup -645.4 ps, hold 682.0 ps
+   * - ``result_valid``, ``result_data``
+     - output delay 420 ps max, 0 ps min
+     - 493 ps (941 - 28 - 420)
+     - -542.8 ps max, -846.0 ps min
+     - ``clk`` to ``result_valid`` 1132 to 1139 ps, to ``result_data`` 1092
+       to 1336 ps
+   * - ``scan_in``
+     - hold only (setup not checked in ``func``)
+     - none
+     - 1432.8 ps max, 846.0 ps min
+     - hold only
+   * - ``scan_out``
+     - hold only (setup not checked in ``func``)
+     - none
+     - -542.8 ps max, -846.0 ps min
+     - from the falling ``clk`` edge
+   * - ``scan_en``
+     - held at 0
+     - none
+     - case analysis 0
+     - no arc
+
+The Liberty figures are at 5.76 fF, the load index next above the 5 fF that
+the constraints put on the outputs, and they carry no on-chip variation
+derate. At SS the port slacks of the hand-off SDC check, which agree with
+run ``top_open``, are:
+
+* inputs (``rst_n``, since ``scan_in`` has no setup check in ``func``): setup
+  +78.0 ps, hold +69.1 ps
+* outputs: setup +12.5 ps (``result_data[28]``), hold +225.6 ps
+
+The 493 ps of the result ports do not include the block's clock insertion.
+They cover the port register's clock-to-output, the buffers and the wire to
+the east edge, and whatever the port register's clock runs behind the mean.
+Seen from the ``clk`` pin, a result leaves up to 1336 ps after the edge at SS,
+more than one period later. This is correct only if the sorter's capture
+clock arrives with the same insertion as our registers, which the design
+specification assumes (Clocking, Result port registers). A sorter clocked at
+the chip's edge without that insertion must use the Liberty arcs, and then
+the 420 ps output delay cannot be met at SS. Note that the budget table of
+the design specification counts this budget from the ``clk`` pin with the
+insertion included, which disagrees with the constraints that sign-off reads.
+The figures here follow the constraints.
 
 ``rst_n`` is synchronous and active low, and the block has no reset
-synchronizer. The chip must deliver it synchronous to ``clk``, with at most
-470 ps of input delay after the clock edge at the ``clk`` pin. The reset is
-registered beside the port. The minimum length and the cycles in which words
-are dropped are given in *Sorell-CMM interface*, Reset.
+synchronizer. The chip must drive it from the ``clk`` domain within the input
+delay above. The reset is registered beside its port. The minimum reset length
+(4 cycles) and the cycles in which words are dropped are given in
+*Sorell-CMM interface*, Reset.
 
-Results
--------
+Scan
+----
 
-``result_valid`` and ``result_data[95:0]`` leave on the east edge at the
-spine, toward the sorter. The sorter gets one word per cycle at most and
-cannot stall the block. The sorter's timing is given as a 420 ps output
-delay, so the block must drive the ports within 941 - 28 - 420 = 493 ps of the
-clock edge at its ``clk`` pin, including its own clock insertion. The minimum
-output delay is 0 ps, and the hold margin at the sorter follows from the
-measured shortest clock-to-output.
+The block has 27 scan chains on ``scan_in[26:0]`` and ``scan_out[26:0]``,
+with ``scan_en`` as the only test control. All scan flops are SDFH, which
+have only an inverting output, so a chain inverts from flop to flop and
+delivers the bit that entered N cycles earlier, inverted when N is odd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - through
+     - flops per chain
+     - lockup latch
+   * - 3s, 3s+1, 3s+2 (s = 0 to 7)
+     - slice s
+     - 741, 742, 742
+     - one at the end of each chain, inside the slice
+   * - 24, 25, 26
+     - top registers
+     - 1,102, 1,102, 1,103
+     - one at the end of each chain
+
+The chains hold 21,107 scan flops, and no register is left off a chain
+(scan-shift, top level). The lockup latches are transparent while ``clk`` is
+low, so ``scan_out`` changes after the falling edge, and the top Liberty
+gives its arcs from that edge.
+
+To shift:
+
+* Raise ``scan_en`` while ``clk`` is low. It selects the scan input of every
+  flop and opens every clock gate through the gates' test enable.
+* Run ``clk`` at 10 ns. In ``shift`` the constraints time ``scan_en``,
+  ``scan_in`` and ``rst_n`` with an input delay of 3,000 ps max and 0 ps min,
+  and ``scan_out`` with an output delay of 3,000 ps, all from the mean clock
+  arrival.
+* Hold ``scan_en`` at 0 in functional operation.
+
+The scan-shift run raised ``scan_en`` with ``clk`` low, held ``rst_n`` and
+every functional input low, and shifted each chain past its length. Every
+chain delivered after exactly its flop count, with the expected inversion.
+Capture cycles were not simulated.
 
 Supplies and bumps
 ------------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 22 22 22 22
 
    * - net
-     - load (estimate)
      - bumps
+     - power and current at TT
+     - static drop, slice / top / sum
+     - runs
    * - ``VDD``
-     - 612 mW, about 0.87 A at 0.7 V
-     - about 40 um pitch over the core, alternating with ``VSS``
-   * - ``VDD_PHY``
-     - 150 mW, about 0.21 A if at 0.7 V
-     - about 24 um pitch over the PHY, alternating with ``VSS``
+     - 58 over the core, alternating with ``VSS`` on a 40 um array, 16 um
+       pads
+     - 897 mW, 1.28 A
+     - 0.42% / 2.64% / 3.05%
+     - ``cmm_slice``, ``top_open``, own-checks
    * - ``VSS``
-     - return of both
-     - common to both arrays
+     - 58 over the core, 13 over the PHY
+     - 1,048 mW returned, 1.50 A
+     - 0.41% / 16.05% / 16.47%
+     - ``cmm_slice``, ``top_open``, own-checks
+   * - ``VDD_PHY``
+     - 14 over the PHY, alternating with ``VSS`` on a 20 um array, 12 um
+       pads
+     - 150 mW, 0.21 A (assumed 0.7 V)
+     - n/a / 0.71% / 0.71%
+     - ``top_open``
 
-M8 and M9 carry power only, and the block routes signals up to M7, so no
-chip-level signal can pass over the block. The static drop of the block is
-held to 2.5% per rail, measured from the bumps. The package's drop comes on
-top of that. The load figures assume 3 mW per map SRAM and 6 mW per path
-table at full load.
+The limit is 2.5% per rail, shared as 0.7% in the slice and 1.8% at the top.
+The powers are the ``Total power`` lines of the ``ir`` logs of run
+``top_open``, on the workload's loaded window at TT with 0.7 V supplies. They
+rest on the SRAMs' typical-only views and on the PHY's stated 150 mW, so they
+are estimates. The drops are measured from ideal bumps, and the package's drop
+comes on top of them.
 
-Scan
-----
+The core array has 16 columns and 8 rows on a 40 um pitch, starting at
+(20.679, 30.370) um, with ``VDD`` where the column and row indices add to an
+even number and ``VSS`` where they add to an odd one. Sites over the PHY and
+its halo are left out. Over the PHY a 3 x 9 array on a 20 um pitch starts at
+(11.080, 90.448) um, with ``VDD_PHY`` on even sums and ``VSS`` on odd ones.
+The counts follow from this array on the final die and PHY outline, and the
+floorplan stage stops unless its feed points match the committed
+``flow/sorell_cmm/bumps.toml`` that sign-off reads. Each bump lands on M9
+straps of its net.
 
-The block has 27 scan chains on ``scan_in[26:0]`` and ``scan_out[26:0]``,
-with ``scan_en`` as the only test control. All ports are on the east edge.
-Chains 3s to 3s+2 run through slice s and chains 24 to 26 through the top.
-The scan flops have only an inverting output, so a chain inverts from flop to
-flop. ``scan_en`` must be held at 0 in functional operation. Shift runs at
-10 ns with ``scan_en`` held at 1. All clock gates open in shift through
-``scan_en``. Chains 0 to 23 hold 741 or 742 flops and chains 24 to 26 hold
-1,102, 1,102 and 1,103, each with one lockup latch at its end.
+Receive PHY
+-----------
 
-Figures
--------
+``u_phy`` is placed fixed at (1.080, 80.448) um, orientation R0, so it spans
+x = 1.08 to 61.08 um and y = 80.448 to 260.448 um on the west edge, centred on
+the spine. A placement blockage from (1.08, 70.448) to (71.08, 270.448) um
+keeps a 10 um halo free of cells on its north, east and south sides. The PHY
+abstract blocks M1 to M3 over the whole cell and M4 to M7 up to 0.5 um from
+its east edge, where its pins are. Its supply is ``VDD_PHY`` and ``VSS`` on
+M8 stripes, which the block's M9 straps over the PHY (2.0 um wide, 6.4 um
+pitch) connect to the bumps above.
 
-The measured figures come from the builds of commit 09e5f21, the top's
-sign-off run (recorded in runs/top_route.rst) and ``make scan-shift
-own-checks``.
+The PHY views assume the datasheet figures: 120 ps of internal clock insertion
+inside the arcs, outputs valid 240 ps after the clock pin and held 50 ps,
+control inputs with 80 ps setup and 25 ps hold, and 150 mW from
+``VDD_PHY``. If the delivered PHY differs, the views must be written again and
+the PHY strip timed again, because its hold margins are a few tens of
+picoseconds.
+
+Idle power
+----------
+
+Idle means that the clock runs and no map word or candidate arrives. The
+limit is standard-cell power at most 15% of full load. The figures come from
+the workload run of the testbench on the final netlists of both levels, with
+full load over its loaded window (505.8 to 1940.8 ns) and idle over its idle
+window (2076.3 to 2565.6 ns), at TT (run idle-power).
+
+.. list-table:: Idle standard-cell power at TT
+   :header-rows: 1
+
+   * - level
+     - full load (mW)
+     - idle (mW)
+     - idle / full load
+     - free-running branches
+     - first clock gates
+     - top logic
+   * - ``cmm_slice``
+     - 5.179
+     - 0.240
+     - 4.6%
+     - 80.0%
+     - 0.5%
+     - n/a
+   * - chip (``sorell_cmm`` with its slices)
+     - 57.919
+     - 3.380
+     - 5.8%
+     - 87.3%
+     - 0.8%
+     - 0.6%
+
+The shares are of the idle standard-cell power. They come from a walk of the
+clock network from the ``clk`` pin through buffers, inverters and clock gates,
+which tells cells apart by their Liberty data rather than by name.
+Free-running cells are the tree cells and registers that no gate precedes.
+The first gates are those that the free-running branches drive: in every
+slice the root gate and its two boundary data gates, and at the top its 55
+gates. Top logic is every top-level cell off the tree, gated registers
+included. The rest of the chip's idle power is slice logic (10.9%, about
+half of it leakage) and the gated trees (0.3%). SRAM and PHY power are not
+part of the figure.
+
+Most of the idle power is the clock that never stops: the slice free-running
+branches (22 of their 30 cells per slice are delay buffers) and the top's
+trunk and free-running register tree. The gates themselves cost little.
+
+Known limits
+------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 40 36
 
-   * - figure
-     - target
-     - measured
-   * - latency, PHY pins to result ports
-     - at most 14 cycles
-     - 13 cycles
-   * - setup and hold slack, both modes, SS and FF
-     - 0 ps or more
-     - setup +12.5 ps, hold -2.5 ps at FF on three scan paths (top timed with the slice views); flat across both levels setup -4.8 ps, hold -2.5 ps
-   * - result ports, from the mean clock arrival to the port
-     - at most 493 ps
-     - within the budget in the top sign-off run
-   * - clock insertion of the balanced group
-     - from the tree
-     - 904 ps mean at SS
-   * - static IR drop, ``VDD``, ``VSS``, ``VDD_PHY``
-     - at most 2.5%
-     - 3.05%, 16.47% and 0.71%, summed over both levels
-   * - idle standard-cell power
-     - at most 15% of full load
-     - 5.8% of full load
-   * - SLVT share
-     - at most 35% of cells
-     - 5.9%
-   * - longest scan chain
-     - about 1,200 flops
-     - 1,103 flops
-   * - die size
-     - about 670 x 360 um
-     - 641.4 x 340.7 um
+   * - item
+     - figure
+     - run
+   * - top hold
+     - -2.5 ps at FF in ``func`` and ``shift``, three scan paths into a map
+       station and a channel valid register
+     - ``top_open``
+   * - flat timing
+     - setup -4.8 ps in ``func`` at SS (top ``cand_data`` register into slice
+       7), hold -2.5 ps at FF
+     - own-checks
+   * - clock skew across both levels
+     - 175.1 ps at SS over 21,135 register clock pins, against 30 ps, with
+       45.2 ps inside the slice alone
+     - own-checks
+   * - top clock slew
+     - 169.6 ps at TT against 60 ps on 80 of 3,310 register clock pins
+       (free-running top registers)
+     - ``top_open``
+   * - top signal slew
+     - 30 pins over 320 ps at SS, worst 435 ps on long spine nets
+     - ``top_open``
+   * - static drop
+     - top ``VDD`` 2.64% and ``VSS`` 16.05% against 1.8%, and summed 3.05%
+       and 16.47% against 2.5%
+     - ``top_open``, own-checks
+   * - routing shorts
+     - 8 shorts of the spine's edge-row ``VSS`` M2 rail with slice
+       obstructions at y = 150.115 and 190.625 um
+     - ``top_open``
+   * - LVS shorts
+     - 8, one per slice: ``res_data[95]`` and ``stat_set0[0]`` of each slice
+       share one tie net
+     - ``top_open``
+   * - SRAM views
+     - typical only, 10% derate, so SRAM timing and power are estimates
+     - ``cmm_slice``
+
+The LVS shorts join two constant-zero outputs of a slice, so they change no
+function, but the two top nets are one net in the layout. The ``VSS`` drop
+peak and the routing shorts sit in the spine's edge rows, next to the slice
+edges. All of
+these stand in ``signoff/pending`` with their causes.

@@ -5,6 +5,10 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set limit_seconds [expr {[info exists ::env(SESSION_TIMEOUT)] ? $::env(SESSION_TIMEOUT) : 3600}]
 set limit_pct 15.0
 set period_ns 0.941
+
+# Typical corner, as for the sign-off power figure.
+set corner TT
+
 file mkdir $out
 set failures {}
 
@@ -155,14 +159,13 @@ if {[catch {
   }
 
   # POWER
-  # Typical corner, as for the sign-off power figure.
   set scopes {cmm_slice idle_power_harness/bench/dut/u_slice0 sorell_cmm idle_power_harness/bench/dut}
   foreach level $levels {
     foreach window {load idle} {
       set result $out/${level}_$window.power
       file delete $result
       if {[catch {
-        run $out/${level}_$window.log env LEVEL=$level SCOPE=[dict get $scopes $level] ACTIVITY=$out/$window.saif RESULT=$result \
+        run $out/${level}_$window.log env LEVEL=$level CORNER=$corner SCOPE=[dict get $scopes $level] ACTIVITY=$out/$window.saif RESULT=$result \
           sta -no_splash -threads $threads -exit scripts/idle_power/power.tcl
       } message]} {
         lappend failures "$level $window: power session $message"
@@ -184,15 +187,22 @@ if {[catch {
 }
 
 # SUMMARY
+set class_bases {tree_free registers_free gates_first tree_gated logic}
+set class_keys {}
+foreach base $class_bases {
+  foreach where {top slice} {
+    lappend class_keys ${base}_$where ${base}_${where}_cells
+  }
+}
 set format "%-11s %-6s %10s %10s %10s %10s %10s %12s"
 puts [format $format level window "seq mW" "comb mW" "clock mW" "cells mW" "macro mW" "annotated %"]
+set cells {}
 foreach level $levels {
-  set cells {}
   foreach window {load idle} {
     if {![dict exists $power $level $window]} continue
     set figures [dict get $power $level $window]
     set missing {}
-    foreach key {sequential combinational clock macro annotated} {
+    foreach key [concat {sequential combinational clock macro annotated} $class_keys] {
       if {![dict exists $figures $key]} {
         lappend missing $key
       }
@@ -202,7 +212,7 @@ foreach level $levels {
       continue
     }
     set total [expr {[dict get $figures sequential] + [dict get $figures combinational] + [dict get $figures clock]}]
-    dict set cells $window $total
+    dict set cells $level $window $total
     puts [format $format $level $window \
       [format %.3f [expr {1e3 * [dict get $figures sequential]}]] [format %.3f [expr {1e3 * [dict get $figures combinational]}]] \
       [format %.3f [expr {1e3 * [dict get $figures clock]}]] [format %.3f [expr {1e3 * $total}]] \
@@ -211,16 +221,56 @@ foreach level $levels {
       lappend failures "$level $window: activity on only [format %.1f [dict get $figures annotated]]% of the pins"
     }
   }
-  if {[dict exists $cells load] && [dict exists $cells idle]} {
-    if {[dict get $cells load] <= 0} {
-      lappend failures "$level: no standard-cell power under load"
-      continue
+}
+
+# IDLE BREAKDOWN
+# Free-running cells are those ahead of every clock gate, and the first gates
+# are the gates that those cells drive. Shares are of the level's idle
+# standard-cell power.
+set format "%-11s %-15s %-6s %7s %10s %10s %8s"
+puts ""
+puts [format $format level class where cells "load mW" "idle mW" "idle %"]
+set shares {}
+foreach level $levels {
+  if {![dict exists $cells $level load] || ![dict exists $cells $level idle]} continue
+  set idle [dict get $cells $level idle]
+  foreach base $class_bases {
+    foreach where {top slice} {
+      set key ${base}_$where
+      set share [expr {$idle > 0 ? 100.0 * [dict get $power $level idle $key] / $idle : 0.0}]
+      dict set shares $level $key $share
+      if {[dict get $power $level idle ${key}_cells] == 0} continue
+      puts [format $format $level $base $where [format %.0f [dict get $power $level idle ${key}_cells]] \
+        [format %.3f [expr {1e3 * [dict get $power $level load $key]}]] [format %.3f [expr {1e3 * [dict get $power $level idle $key]}]] \
+        [format %.1f $share]]
     }
-    set ratio [expr {100.0 * [dict get $cells idle] / [dict get $cells load]}]
-    puts "$level: idle standard-cell power is [format %.1f $ratio]% of full load (limit $limit_pct%)"
-    if {$ratio > $limit_pct} {
-      lappend failures "$level: idle at [format %.1f $ratio]% of full load"
-    }
+  }
+}
+puts ""
+
+foreach level $levels {
+  if {![dict exists $cells $level load] || ![dict exists $cells $level idle]} continue
+  set load [dict get $cells $level load]
+  set idle [dict get $cells $level idle]
+  if {$load <= 0 || $idle <= 0} {
+    lappend failures "$level: no standard-cell power under load or in idle"
+    continue
+  }
+  set ratio [expr {100.0 * $idle / $load}]
+  set free 0.0
+  foreach key {tree_free_top tree_free_slice registers_free_top registers_free_slice} {
+    set free [expr {$free + [dict get $shares $level $key]}]
+  }
+  set gates [expr {[dict get $shares $level gates_first_top] + [dict get $shares $level gates_first_slice]}]
+  puts "$level at $corner: idle [format %.3f [expr {1e3 * $idle}]] mW, full load [format %.3f [expr {1e3 * $load}]] mW"
+  puts "$level: idle standard-cell power is [format %.1f $ratio]% of full load (limit $limit_pct%)"
+  set breakdown "free-running branches [format %.1f $free]%, first clock gates [format %.1f $gates]%"
+  if {$level eq "sorell_cmm"} {
+    append breakdown ", top logic [format %.1f [dict get $shares $level logic_top]]%"
+  }
+  puts "$level: of the idle power, $breakdown"
+  if {$ratio > $limit_pct} {
+    lappend failures "$level: idle at [format %.1f $ratio]% of full load"
   }
 }
 foreach failure $failures {
