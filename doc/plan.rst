@@ -593,9 +593,9 @@ sees a slice input like any cell input.
 Timing budgets
 --------------
 
-The slice port budgets and the ``rst_n`` budget count from the mean clock
-arrival at the registers, as sign-off measures them. The result port budget
-counts from the clock edge at the ``clk`` port, where the sorter sees it.
+Every port budget counts from the mean clock arrival at the registers, as
+sign-off measures it. For the result ports this holds because the sorter is
+balanced to the same latency (see Result port registers).
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +615,7 @@ counts from the clock edge at the ``clk`` port, where the sorter sees it.
      - 941 - 28 - 470 ps input delay
    * - result port registers to ``result_*``
      - 493 ps
-     - 941 - 28 - 420 ps output delay, insertion included
+     - 941 - 28 - 420 ps output delay, from the mean register clock
    * - PHY data to ``cmm_phy_if``
      - 663 ps
      - 941 - 28 - 240 ps valid delay - 10 ps local skew
