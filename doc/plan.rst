@@ -764,6 +764,96 @@ bump at the macro band's value, a ``VDD_PHY`` bump may feed at most
 on about a 24 um pitch (2 x 24 x 24 = 1,152 um2). The core pitch of 40 um
 would leave room for only three or four.
 
+Mesh derivation
+~~~~~~~~~~~~~~~
+
+The estimate above treats the slice load as spread over its area. The
+sign-off's static analysis does not. It sees each slice as one instance and
+enters its current at the middle of each of its 27 M6 supply pins, so a slice
+at full load (110 mW, 157 mA at 0.7 V) puts 5.8 mA into each pin on its
+vertical centre line. The top grid must carry 157 mA out of that 149 um line
+to the bumps, and we size it for that case.
+
+We rebuild the grid on the floorplan database and solve it with the
+sign-off's layer resistances (0.401 ohm per square on M7 to M9, 8.2 ohm per V6
+and V7 cut, 6.3 ohm per V8 cut), 110 mW per slice, 150 mW on the PHY and the
+top's 17 mW spread over its rows. With the earlier grid this gives 18.4 mV on
+``VDD``, as the sign-off of the routed top did. Setting layers to zero
+resistance, a group at a time, shows where that drop is spent:
+
+* 11.7 mV spreading from the feed points through M9, V8 and M8
+* 1.7 mV in the V7 cuts and 0.6 mV in the V6 cuts
+* 4.4 mV more below M8, which by hand is mostly the M6 pin itself, because
+  the nearest ``VDD`` M7 straps stood 0.9 um and 1.8 um from the injection
+  point (0.8 ohm of 0.288 um M6 in parallel)
+
+The grid is therefore laid out around the slice centre lines:
+
+* Over the slices M7 has 0.544 um straps (the widest in the kit's M7 width
+  table) with 0.256 um gaps, a 1.6 um pitch for each ``VDD`` and ``VSS`` pair.
+  The offset is derived from the slice width, so a ``VDD`` and a ``VSS`` strap
+  stand 0.4 um either side of the centre line. The last routed top has almost
+  no M7 signal wiring over the slices, so this costs no routing.
+* The slice columns repeat every 134.784 um. The core bump columns divide this
+  by three, 44.928 um, so one column stands on every slice's centre line.
+  Rows stay at 40 um and ``VDD`` and ``VSS`` alternate along both. The core
+  array then has 50 bumps of each net, 25.6 mA per ``VDD`` bump.
+* M9 repeats seven times per bump column, 2 um straps on a 6.418 um pitch
+  (1.209 um gaps). The kit's LEF sets no maximum width on M9, but its DRC
+  deck caps M9 at 2 um as it does M8, so neither layer can take more than a
+  third of its area per net.
+* Every pad is centred between a ``VDD`` and a ``VSS`` M9 strap. A 20 um pad
+  then lies over three straps of its own net, and the feed points run every
+  2 um along the whole overlap. A 16 um pad covers two.
+* M8 has 2 um straps, its maximum width, 1 um apart (the deck's spacing for
+  wires of 1 um and more) on a 6 um pitch.
+* The PHY's M9 straps use the core M9 pitch and tracks, so the ``VSS``
+  bridges across its halo stay in line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - grid
+     - worst ``VDD`` drop
+   * - earlier grid (M8 and M9 2 um on 6.4 um, 40 um bump array, 16 um pads)
+     - 18.4 mV (2.63%)
+   * - M7 either side of the centre line, bump columns on the centre lines,
+       feed points every 2 um
+     - 12.4 mV
+   * - M9 on the bump columns, 20 um pads
+     - 10.4 mV
+   * - M8 on a 6 um pitch
+     - 9.8 mV
+   * - M7 on a 1.6 um pitch over the slices
+     - 8.7 mV (1.24%)
+
+With the final grid the solved drops are as follows. Added to the slice's
+own 0.42% and 0.41%, ``VDD`` and ``VSS`` come to 1.66% and 1.62% of the
+2.5% limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - where
+   * - ``VDD``
+     - 8.7 mV (1.24%)
+     - slices, 7.3 to 8.7 mV
+   * - ``VSS``
+     - 8.5 mV (1.21%)
+     - slices, 6.8 to 8.5 mV, and 1.3 mV at the PHY
+   * - ``VDD_PHY``
+     - 4.4 mV (0.63%)
+     - PHY
+
+The drop differs between slices because the bump checkerboard puts ``VDD``
+bumps on some centre lines at other rows than on others. These figures come
+from the floorplan database with the sign-off's method and are estimates. The
+sign-off of the routed top gives the real figure. Bump pad size and pitch are
+assumptions until the package is defined.
+
 Idle power
 ----------
 

@@ -64,33 +64,10 @@ for {set index 0} {$index < $repeaters} {incr index} {
 set register_net [clock_buffer $trunk_master clkbuf_registers [expr {$centre_x + 2.0}] $spine_y $line]
 set register_root [$block findInst clkbuf_registers]
 
-# FREE-RUNNING REGISTERS
-# The valid flops and the reset registers run without a gate and lie spread
-# along the spine. Mixed with the gates, the builder hung them on mid-level
-# nets whose wires reach 150 um, at 170 ps of slew. They get a root buffer
-# of their own at their centroid, and the builder a leaf tree below it.
-set free_sinks {}
-set free_xs {}
-set free_ys {}
+# REGISTER SINKS
 foreach iterm $sinks {
-  set master [[$iterm getInst] getMaster]
-  if {[$master isBlock] || [string match ICG* [$master getName]]} {
-    $iterm connect $register_net
-    continue
-  }
-  lappend free_sinks $iterm
-  lassign [$iterm getAvgXY] found x y
-  lappend free_xs [um $x]
-  lappend free_ys [um $y]
+  $iterm connect $register_net
 }
-set free_x [expr {[tcl::mathfunc::min {*}$free_xs] / 2 + [tcl::mathfunc::max {*}$free_xs] / 2}]
-set free_y [expr {[tcl::mathfunc::min {*}$free_ys] / 2 + [tcl::mathfunc::max {*}$free_ys] / 2}]
-set free_net [clock_buffer $trunk_master clkbuf_free $free_x $free_y $register_net]
-foreach iterm $free_sinks {
-  $iterm connect $free_net
-}
-set free_root [$block findInst clkbuf_free]
-puts "free-running registers: [llength $free_sinks] on their own root"
 
 # REGISTER TREE
 # The PHY clock pin stays with the registers, so it is clustered with the
@@ -101,9 +78,9 @@ clock_tree_synthesis -root_buf [kit_cell BUFx12] \
 
 # WIDE LEAVES
 # The builder clusters no sinks on these small nets, so a leaf of the gated
-# channel and station trees, or of the free-running tree, can reach 150 um
-# along the spine, or hang far from its driver, and read up to 170 ps of
-# slew at TT. Every leaf whose driver and registers span more than
+# channel and station trees, or a level of the register tree that carries
+# free-running registers, can reach 150 um along the spine, or hang far from
+# its driver, and read up to 170 ps of slew at TT. Every leaf whose driver and registers span more than
 # $cts(leaf_span) um is split into square bins of that size, and each bin
 # gets a leaf buffer of its own, so all registers of the leaf stay one
 # buffer deeper alike.
@@ -192,7 +169,6 @@ proc gate_above {iterm} {
 
 proc under_register_root {inst} {
   while {1} {
-    if {$inst eq $::free_root} { return 0 }
     if {$inst eq $::register_root} { return 1 }
     if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
     set inst [clock_driver [$inst findITerm A]]
@@ -278,13 +254,9 @@ dict for {gate pins} $gated {
   dict set chains $gate [retap $gate [expr {$gate_target - $below}] t]
 }
 
-# The free-running registers have a shallow tree of their own, and some
-# gated groups cannot come as early as they do, however near their tap. The
-# latest group after the first moves sets the target, and the free-running
-# root is delayed to it further down.
 estimate_parasitics -placement
-set means [lmap pins [dict values $gated] {group_mean $pins}]
-set gate_target [expr {max($gate_target, [tcl::mathfunc::max {*}$means] - $cts(gate_tolerance))}]
+puts [format "gate balance: free-running registers %.1f ps, gated registers %.1f ps after the first moves" \
+  $gate_target [group_mean [concat {*}[dict values $gated]]]]
 
 # Each pass adds or takes off delay buffers where a group is still off by more
 # than the tolerance, and moves a late group with no delay left to an earlier
@@ -358,21 +330,6 @@ for {set pass 0} {$pass < $cts(gate_passes)} {incr pass} {
 set means [lmap pins [dict values $gated] {group_mean $pins}]
 puts [format "gate balance: group means %.1f to %.1f ps, free-running registers %.1f ps" \
   [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [group_mean $free_pins]]
-
-# FREE-RUNNING ROOT
-# Delay buffers in front of the free-running root bring those registers to
-# the groups' target.
-set free_input [$free_root findITerm A]
-for {set stage 0} {$stage < $cts(delay_limit)} {incr stage} {
-  estimate_parasitics -placement
-  set error [expr {[group_mean $free_pins] - $gate_target}]
-  puts [format "free-running root: %d delay buffers, %+.1f ps from the gated groups' target" $stage $error]
-  if {$error > -$cts(gate_tolerance)} break
-  lassign [$free_input getAvgXY] found x y
-  set delay [clock_buffer $delay_master delaybuf_free_$stage [expr {[um $x] - 1.0}] [um $y] [$free_input getNet]]
-  $free_input disconnect
-  $free_input connect $delay
-}
 
 # PHY LEAF
 # The PHY launches its data on its own clock pin, and the PHY interface

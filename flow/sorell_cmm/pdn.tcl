@@ -6,6 +6,28 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_PHY
 
+# BUMP COLUMNS
+# The core bump columns divide the slice column pitch, so that one column
+# stands on every slice's centre line, where the sign-off enters the slice's
+# current. M9 repeats a whole number of times per column, and every pad is
+# centred between a VDD and a VSS strap, which gives both nets the same feed.
+set block [ord::get_db_block]
+set first_slice [[$block findInst u_slice0] getBBox]
+set next_slice [[$block findInst u_slice1] getBBox]
+set column_pitch [expr {[um [expr {[$next_slice xMin] - [$first_slice xMin]}]] / $pdn(bump_columns_per_slice)}]
+set anchor [um [expr {([$first_slice xMin] + [$first_slice xMax]) / 2}]]
+set bump_margin [expr {$pdn(bump_pad) / 2 + $pdn(bump_edge)}]
+set bump_origin [expr {$anchor - floor(($anchor - $bump_margin) / $column_pitch) * $column_pitch}]
+
+set m9_pitch [expr {$column_pitch / $pdn(m9_per_column)}]
+set m9_spacing [expr {$m9_pitch / 2 - $pdn(m9_width)}]
+if {$m9_spacing < $pdn(m9_min_spacing)} {
+  error [format "M9 straps of %.3f um leave %.3f um between them on a %.3f um pitch" $pdn(m9_width) $m9_spacing $m9_pitch]
+}
+set vdd_strap [expr {$bump_origin - $m9_pitch / 4}]
+set core_offset [expr {fmod($vdd_strap - [um [[$block getCoreArea] xMin]], $m9_pitch)}]
+set phy_offset [expr {fmod($vdd_strap - [um [[[$block findInst u_phy] getBBox] xMin]], $m9_pitch)}]
+
 # CORE GRID
 # M1 to M6 repeat the slice grid in the spine and the PHY strip. M7 crosses
 # everything and lands on the slice M6 pins, and M8 and M9 form the mesh that
@@ -19,10 +41,10 @@ add_pdn_stripe -grid core -layer M6 -width $pdn(m6_width) -spacing 0.096 -pitch 
   -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width $pdn(m7_width) -spacing $pdn(m7_spacing) -pitch $pdn(m7_pitch) -offset $pdn(m7_offset) \
   -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width $pdn(mesh_width) -spacing $pdn(mesh_spacing) -pitch $pdn(mesh_pitch) \
-  -offset $pdn(mesh_offset) -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width $pdn(mesh_width) -spacing $pdn(mesh_spacing) -pitch $pdn(mesh_pitch) \
-  -offset $pdn(mesh_offset) -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width $pdn(m8_width) -spacing $pdn(m8_spacing) -pitch $pdn(m8_pitch) \
+  -offset $pdn(m8_offset) -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width $pdn(m9_width) -spacing $m9_spacing -pitch $m9_pitch \
+  -offset $core_offset -nets {VDD VSS}
 
 # Vias above M6 get wider cut pitches than pdngen's defaults, which break the
 # V6 and V8 spacing rules of the kit's deck.
@@ -34,11 +56,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(v8_cut_pitch)
 
 # SLICES
-# M7 is twice as dense over the slices, which draw most of the current and
-# need little top-level M7 routing.
+# M7 is nearly solid over the slices, which draw most of the current and
+# carry almost no top-level M7 routing. The sign-off enters a slice's current
+# at the middle of each of its M6 pins, so a VDD and a VSS strap stand either
+# side of the slice's centre line, each close to that point.
+set slice_width [um [[[ord::get_db] findMaster cmm_slice] getWidth]]
+set strap_step [expr {$pdn(m7_width) + $pdn(m7_spacing)}]
+set slice_offset [expr {fmod($slice_width / 2 - $strap_step / 2, $pdn(m7_slice_pitch))}]
 define_pdn_grid -name slices -macro -cells cmm_slice -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid slices -layer M7 -width $pdn(m7_width) -spacing $pdn(m7_spacing) -pitch $pdn(m7_slice_pitch) \
-  -offset $pdn(m7_offset) -nets {VDD VSS}
+  -offset $slice_offset -nets {VDD VSS}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $pdn(v6_cut_pitch)
 add_pdn_connect -grid slices -layers {M7 M8}
 
@@ -46,8 +73,8 @@ add_pdn_connect -grid slices -layers {M7 M8}
 # Its M8 pins take the place of the mesh's M8 over the block, and its M9
 # straps sit on the tracks of the core M9 straps.
 define_pdn_grid -name phy -macro -cells cmm_rx_phy -voltage_domains CORE -halo $pdn(phy_halo)
-add_pdn_stripe -grid phy -layer M9 -width $pdn(mesh_width) -spacing $pdn(mesh_spacing) -pitch $pdn(phy_pitch) \
-  -offset $pdn(phy_offset) -nets {VDD_PHY VSS}
+add_pdn_stripe -grid phy -layer M9 -width $pdn(m9_width) -spacing $m9_spacing -pitch $m9_pitch \
+  -offset $phy_offset -nets {VDD_PHY VSS}
 add_pdn_connect -grid phy -layers {M8 M9} -cut_pitch $pdn(v8_cut_pitch)
 
 # FINISHING
@@ -61,7 +88,7 @@ proc pdngen {args} {
 }
 
 proc finish_top_grid {} {
-  global floorplan pdn
+  global floorplan pdn column_pitch bump_origin
   # VSS ACROSS THE PHY HALO
   # pdngen keeps the PHY grid apart from the core grid, which would leave the
   # PHY's VSS joined to the core only through the package. Each PHY VSS strap
@@ -116,8 +143,8 @@ proc finish_top_grid {} {
   puts "pdn: $bridges M9 bridges join the PHY VSS straps to the core mesh"
 
   # BUMPS
-  # The core array alternates VDD and VSS at the bump pitch and leaves out the
-  # PHY and its halo, which get a denser VDD_PHY and VSS array of their own.
+  # The core array alternates VDD and VSS and leaves out the PHY and its halo,
+  # which get a denser VDD_PHY and VSS array of their own.
   set die [$block getDieArea]
   set die_width [um [$die dx]]
   set die_height [um [$die dy]]
@@ -127,16 +154,16 @@ proc finish_top_grid {} {
   set phy_top [um [$phy_box yMax]]
   set halo $floorplan(phy_halo)
 
+  set reach [expr {$pdn(bump_pad) / 2}]
+  set columns [expr {int(($die_width - $reach - $pdn(bump_edge) - $bump_origin) / $column_pitch) + 1}]
+
   set bumps {}
   set pitch $pdn(bump_pitch)
-  set columns [expr {int($die_width / $pitch)}]
   set rows [expr {int($die_height / $pitch)}]
-  set first_x [expr {($die_width - ($columns - 1) * $pitch) / 2}]
   set first_y [expr {($die_height - ($rows - 1) * $pitch) / 2}]
-  set reach [expr {$pdn(bump_pad) / 2}]
   for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
-      set x [expr {$first_x + $column * $pitch}]
+      set x [expr {$bump_origin + $column * $column_pitch}]
       set y [expr {$first_y + $row * $pitch}]
       if {$x - $reach < $phy_right + $halo && $y + $reach > $phy_bottom - $halo && $y - $reach < $phy_top + $halo} {
         continue
@@ -159,9 +186,10 @@ proc finish_top_grid {} {
   }
 
   # BUMP PINS AND FEED POINTS
-  # Under each pad, every M9 strap of the bump's net gets a supply pin and
-  # three feed points. Both are read back from the straps as built, so each
-  # lies on a wire of its net.
+  # Under each pad, every M9 strap of the bump's net gets a supply pin and a
+  # row of feed points along the whole overlap, where the pad's vias land.
+  # Both are read back from the straps as built, so each lies on a wire of
+  # its net.
   set sources {VDD {} VSS {} VDD_PHY {}}
   set counts {}
   foreach net {VDD VSS VDD_PHY} {
@@ -190,7 +218,8 @@ proc finish_top_grid {} {
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin $m9 [$box xMin] $pin_bottom [$box xMax] $pin_top
         $bpin setPlacementStatus FIRM
-        foreach offset [list [expr {-$half / 2}] 0 [expr {$half / 2}]] {
+        set step $pdn(feed_step)
+        for {set offset [expr {$step / 2 - $half}]} {$offset < $half} {set offset [expr {$offset + $step}]} {
           set point_y [expr {$y + $offset}]
           if {[dbu $point_y] > $pin_bottom && [dbu $point_y] < $pin_top} {
             lappend points [format {["M9", %.3f, %.3f]} $centre $point_y]

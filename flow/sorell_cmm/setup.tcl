@@ -69,19 +69,23 @@ set pdn(m6_pitch) 5.4
 set pdn(m7_width) 0.544
 set pdn(m7_spacing) 0.256
 set pdn(m7_pitch) 5.4
-set pdn(m7_slice_pitch) 2.7
+set pdn(m7_slice_pitch) 1.6
 set pdn(m7_offset) 1.0
-set pdn(mesh_width) 2.0
-set pdn(mesh_spacing) 1.2
-set pdn(mesh_pitch) 6.4
-set pdn(mesh_offset) 2.0
-set pdn(phy_pitch) 6.4
-set pdn(phy_offset) 2.0
+set pdn(m8_width) 2.0
+set pdn(m8_spacing) 1.0
+set pdn(m8_pitch) 6.0
+set pdn(m8_offset) 2.0
+set pdn(m9_width) 2.0                    ;# the deck's maximum, which the LEF does not state
+set pdn(m9_min_spacing) 1.0
+set pdn(m9_per_column) 7
 set pdn(phy_halo) {0 10 0 10}
 set pdn(v6_cut_pitch) 0.078
 set pdn(v8_cut_pitch) 0.114
 set pdn(bump_pitch) 40.0
-set pdn(bump_pad) 16.0
+set pdn(bump_columns_per_slice) 3
+set pdn(bump_edge) 4.0
+set pdn(bump_pad) 20.0
+set pdn(feed_step) 2.0
 set pdn(phy_bump_pitch) 20.0
 set pdn(phy_bump_pad) 12.0
 set pdn(bump_file) flow/sorell_cmm/bumps.toml
@@ -101,7 +105,7 @@ set place(max_wire_length) 100           ;# um, planned repeater spacing of the 
 # CLOCK TREE
 set cts(corners) {slow fast}
 set cts(buffers) {BUFx4 BUFx8 BUFx12}
-set cts(hold_margin) 35                  ;# ps, extraction read top scan paths 27.5 ps below their global-route hold
+set cts(hold_margin) 25                  ;# ps, 35 took over 3,000 hold endpoints and ran out of buffers
 set cts(delay_buffer) BUFx4
 set cts(slice_latency) 417               ;# ps, mean slice register clock behind its pin at SS with the late derate (LVT slice tree, routed)
 set cts(balance_tolerance) 10
