@@ -707,10 +707,11 @@ Grids
      - M9 over the PHY
      - ``VDD_PHY`` and ``VSS`` straps, landing on the PHY's M8 supply stripes
 
-The ``VDD`` and ``VSS`` bumps form an array of about 40 um pitch, alternating
-between the two nets, and they are the ``power.sources`` of the top run. That
-gives about 70 ``VDD`` bumps over the core. ``VDD_PHY`` has its own bumps and
-straps over the PHY.
+The ``VDD`` and ``VSS`` bumps form an array of 44.928 um columns, a third of
+the slice column pitch, and 40 um rows, alternating between the two nets, and
+they are the ``power.sources`` of the top run. That gives 50 ``VDD`` bumps
+over the core (see Mesh derivation). ``VDD_PHY`` has its own bumps and straps
+over the PHY.
 
 Top mesh
 ~~~~~~~~
@@ -729,9 +730,11 @@ density J of 7.1 uA/um2 at 0.7 V.
   then have at most 2.5 ohm per square in each direction.
 * M8 and M9 have about 0.4 ohm per square in the sign-off extraction, so each
   rail needs 16% of the width of each layer.
-* We plan 1.6 um straps on a 10 um pitch for each rail on M8 and M9, with
-  ``VDD`` and ``VSS`` interleaved 5 um apart. That is about three times the
-  metal of the stock ASAP7 straps (0.288 um on a 5.4 um pitch on M6, 5.3%).
+* This first estimate asked for 1.6 um straps on a 10 um pitch for each rail
+  on M8 and M9, about three times the metal of the stock ASAP7 straps
+  (0.288 um on a 5.4 um pitch on M6, 5.3%). The sign-off loads each slice
+  along its centre line rather than over its area, so the adopted mesh is
+  denser and registered to the slices (see Mesh derivation).
 
 The M7 straps bring the current from the M8 straps down to the slice pins. An
 M7 strap collects the current of its pitch between two M8 straps of its rail,
