@@ -353,6 +353,32 @@ registers and the PHY clock pin get that latency too. The skew target across
 both levels is 30 ps at SS, measured on the flat layout by the project's skew
 script.
 
+Top tree as built
+~~~~~~~~~~~~~~~~~
+
+* A line of BUFx12 repeaters, at most 80 um apart, carries the clock from
+  the port to the middle of the spine.
+* There the register root feeds a tree that the tree builder makes over the
+  top's 55 clock gates, its 88 free-running registers and the PHY clock pin.
+  The builder clusters no sinks on such small nets, so every net whose driver
+  and registers span more than 30 um gets a BUFx8 leaf buffer for each 30 um
+  bin of its registers. That keeps the clock slew at the registers under
+  60 ps at TT.
+* Each gate then moves to a tap of the register tree that arrives early
+  enough, and BUFx4 delay buffers in front of it bring the mean of its
+  registers to the mean of the free-running registers. A buffer moves a
+  group by 25 to 80 ps, so each group keeps the step that it measured,
+  changes only where a whole buffer brings it closer, and changes at most
+  four times.
+* The slice trunk (root, a west and an east branch, and a tap for each slice
+  column) is balanced so that the slice pins plus the slice's own insertion
+  meet the top registers' mean.
+* Repair at routing leaves every clock net alone.
+
+The slice tree uses LVT buffers. Its insertion is 417 ps at SS with the late
+derate, against 500 ps with RVT buffers, which shortens the part of every
+cross-level path that the two levels do not share.
+
 Slice gates
 ~~~~~~~~~~~
 

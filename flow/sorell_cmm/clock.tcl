@@ -138,6 +138,30 @@ foreach net [$block getNets] {
 }
 puts "wide leaves: $split_leaves split"
 
+# GATE DRIVE
+# A gate whose registers lie far from it drives the wire to its own tree's
+# root from an x1 output. The control gate's root stood 109 um away, at
+# 350 ps of slew at SS, and repair leaves clock nets alone, so such a gate is
+# sized up.
+set sized 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs [um $x]
+    lappend ys [um $y]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $cts(gate_span)} {
+    $inst swapMaster [find_master [kit_cell $cts(gate_cell)]]
+    incr sized
+  }
+}
+puts "gate drive: $sized gates sized up"
+
 # GATED BRANCHES
 # The builder balances the clock gates' pins rather than the registers below
 # them, and its first tree left the gated groups spread from 858 to 1083 ps

@@ -116,6 +116,8 @@ set cts(gate_changes) 4
 set cts(leaf_diameter) 30                 ;# um
 set cts(leaf_span) 30                     ;# um, width plus height of a leaf's registers
 set cts(leaf_buffer) BUFx8
+set cts(gate_span) 60                     ;# um from a gate to its own tree's root and loads
+set cts(gate_cell) ICGx3
 set cts(delay_limit) 40
 set cts(repeater_distance) 80.0
 
