@@ -12,7 +12,7 @@ RUN = run() { log=$$1; shift; "$$@" > $$log 2>&1 || { tail -n 40 $$log; echo "fa
 # keeps make from deleting them as intermediate files.
 FLOW_LEVELS := $(patsubst flow/%/setup.tcl,%,$(wildcard flow/*/setup.tcl))
 FLOW_RESULTS := 1_synth.stamp 1_synth.v 1_synth.odb 2_floorplan.stamp 2_floorplan.odb \
-  3_1_global.stamp 3_1_global.odb 3_place.stamp 3_place.odb placed.png \
+  3_1_global.stamp 3_1_global.odb 3_place.stamp 3_place.odb placed.png routed.png \
   4_cts.stamp 4_cts.odb 5_route.stamp 5_route.odb \
   6_final.stamp 6_final.odb 6_final.gds views.stamp views/done
 .SECONDARY: $(foreach level,$(FLOW_LEVELS),$(addprefix build/$(level)/,$(FLOW_RESULTS)))

@@ -1,0 +1,79 @@
+Top clock tree closure
+======================
+
+The first sign-off of the top read 169.6 ps of clock slew at TT on 80 of its
+3,310 register clock pins, against 60 ps, and the skew across both levels
+was 175.1 ps against 30 ps. The gate balance of the clock script still
+swapped delay buffers on five groups when it stopped.
+
+Clock slew
+----------
+
+A scratch session on the routed top with the sign-off parasitics at TT listed
+the nets behind the 80 pins (15 nets)::
+
+   169.6 u_distrib.g_map[6].chain_valid[2]/CLK net5420 drv wire5420 (BUFx16f) 7 loads, 138 um
+   122.3 u_cfg.g_status[1].valid/CLK  clknet_3_1_1_clkbuf_registers_regs 16 loads, 150 um
+    95.5 channel_data[572]/CLK  clknet_3_4__leaf_..g_channel[8].channel_clk 7 loads, 84 um
+
+* Three nets were long-wire buffers that repair at routing had put on clock
+  nets. The routing stage now walks the clock network from the clock port
+  through buffers, inverters and gates and sets every net of it
+  ``dont_touch`` ahead of repair (659 nets on the top, 404 on the slice).
+* Free-running registers hung directly on mid-level nets of the register
+  tree, whose wires reached 150 um, and some gated leaves spread 84 um along
+  the spine. The tree builder clustered no sinks on these small nets
+  (``Leaf buffers 0`` for every top net), whatever
+  ``-sink_clustering_max_diameter`` was given. The clock script now splits
+  every net whose driver and registers span more than 30 um into 30 um bins,
+  each with a BUFx8 leaf buffer (27 nets on the final top).
+
+With the split, the placed top reads one register clock pin over 40 ps at TT
+on placement estimates (51.2 ps, behind a long-wire buffer that the tree
+builder added itself).
+
+Gate balance
+------------
+
+A BUFx4 in front of a gate moves its group by 25 to 80 ps, depending on the
+wire it adds, while the script assumed 25 ps for every group, so groups
+overshot and swapped a buffer in and out on every pass. Each group now keeps
+the step that its last change measured, changes only by whole buffers that
+bring it closer, and changes at most four times, since a change also moves
+the other groups on the same tap net.
+
+.. list-table:: Gate balance at SS, placement estimates
+   :header-rows: 1
+
+   * - tree
+     - passes
+     - group means (ps)
+     - hold endpoints, buffers at the tree stage
+   * - fixed 25 ps step (09e5f21)
+     - 8, five groups still swapping
+     - 957 to 1,016
+     - 1,290, 2,270
+   * - measured steps, previous placement
+     - 4, converged
+     - 971.7 to 1,003.7
+     - 1,604, 2,950
+   * - measured steps, separate free-running root, 35 ps hold margin, final
+       placement
+     - 6, converged
+     - 1,024 to 1,090
+     - 3,193; ran out of buffers at -71 ps
+   * - measured steps, no separate root, 35 ps hold margin
+     - 11, converged
+     - 1,051 to 1,111
+     - 3,066; ran out of buffers at -40 ps
+   * - measured steps, no separate root, 25 ps hold margin (final)
+     - 11, converged
+     - 1,051 to 1,111
+     - 1,356, 2,732
+
+The separate free-running root was tried for the slew. Its tree runs along
+the whole spine with a larger share of wire than the gated branches, so at FF
+the free-running registers came late against their gated neighbours in the
+scan chains (``u_distrib.g_map[4].chain_valid[1]/SI``, -52 ps before the
+margin), and hold repair ran out of buffers. The leaf split fixes the slew
+without it.
