@@ -20,7 +20,10 @@ with_test_enable_free {
 }
 puts [format "eco: worst setup slack %.1f ps, hold slack %.1f ps on extracted parasitics" $setup_slack $hold_slack]
 
-if {$setup_slack < $finish(eco_setup_margin) || $hold_slack < $finish(eco_hold_margin)} {
+# The repair is off until its detailed route converges. On the top of
+# 21058dd it stopped after 45 minutes with 515 markers left on DRT-1231 (a
+# pin without an access point, on a net that it had not touched).
+if {$finish(eco_repair) && ($setup_slack < $finish(eco_setup_margin) || $hold_slack < $finish(eco_hold_margin))} {
   set block [ord::get_db_block]
   set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
   set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
