@@ -23,3 +23,9 @@ slice_route_8,cmm_slice,WINDOW 3,6_final,12.6,0.0,12.2,,0,9822,slice_route.rst
 top_cts_builder,sorell_cmm,views of the routed slice,4_cts,-205.5,,,,not routed,,top_clock_tree.rst
 top_cts_balanced,sorell_cmm,views of the signed-off slice,4_cts,0.4,0.0,25.0,,not routed,,top_clock_tree.rst
 top_route_1,sorell_cmm,views of the signed-off slice,6_final,12.5,0.0,-2.5,,0,161470,top_route.rst
+slice_rvt_tree,cmm_slice,WINDOW 3,6_final,8.0,0.0,7.5,,0,9904,top_clock_closure.rst
+slice_lvt_tree,cmm_slice,WINDOW 3,6_final,19.0,0.0,6.8,,0,9873,top_clock_closure.rst
+top_cts_free_root,sorell_cmm,views of the LVT slice,4_cts,,,-71.2,,not routed,,top_clock_closure.rst
+top_cts_margin_35,sorell_cmm,views of the LVT slice,4_cts,,,-40.0,,not routed,,top_clock_closure.rst
+top_route_2,sorell_cmm,views of the LVT slice,6_final,-10.0,-10.0,-19.1,,routing fails (patches dropped),,top_hold.rst
+top_route_3,sorell_cmm,views of the LVT slice,6_final,-11.2,,-13.8,,see sign-off,161734,top_hold.rst

@@ -77,3 +77,19 @@ the free-running registers came late against their gated neighbours in the
 scan chains (``u_distrib.g_map[4].chain_valid[1]/SI``, -52 ps before the
 margin), and hold repair ran out of buffers. The leaf split fixes the slew
 without it.
+
+Skew across levels
+------------------
+
+The plan asks for 30 ps of skew at SS over every register clock pin of both
+levels. Three changes were made to approach it:
+
+#. The gated groups of the top were balanced to the free-running registers
+   (first pass, 09e5f21): 175.1 ps across both levels, 45.2 ps inside the
+   slice alone.
+#. The slice tree was rebuilt in LVT buffers, against RVT (trial builds of
+   the same slice netlist): the mean slice register clock fell from 500.0 to
+   417.1 ps at SS with the late derate, and the spread of the slice registers
+   from 46.2 ps (481.4 to 527.6) to 46.5 ps (398.4 to 444.9).
+#. The top's gate balance was made to converge, with the wide leaves split
+   so that every register hangs on a short leaf.

@@ -60,3 +60,34 @@ Not checked here
 * Bump and electromigration current limits (25.6 mA a ``VDD`` bump).
 * The pad size and bump pitch are assumptions until a package exists.
 * The study spread the top's own 17 mW over its rows.
+
+Result
+------
+
+The sign-off of the routed top read the drops that the study gave
+(``build/signoff/sorell_cmm`` on the builds of commits 5b5ed2e and 7078092,
+which share the grid)::
+
+   VDD      Worstcase IR drop: 8.68e-03 V  Percentage drop: 1.24 %
+   VSS      Worstcase IR drop: 8.50e-03 V  Percentage drop: 1.21 %
+   VDD_PHY  Worstcase IR drop: 4.39e-03 V  Percentage drop: 0.63 %
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - top before
+     - top after
+     - slice (c3d65cc)
+   * - ``VDD``
+     - 2.64%
+     - 1.24%
+     - 0.42%
+   * - ``VSS``
+     - 16.05%
+     - 1.21%
+     - 0.41%
+   * - ``VDD_PHY``
+     - 0.71%
+     - 0.63%
+     - none

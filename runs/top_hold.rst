@@ -1,0 +1,87 @@
+Timing ECO on the routed top
+============================
+
+The first sign-off of the top missed hold by 2.5 ps at FF on three scan
+paths. The rebuilt top, with its new clock tree, mesh and repeaters, missed
+more once extracted (build of commit 5b5ed2e, sign-off run
+``build/signoff/sorell_cmm``)::
+
+   fail setup/func/SS: -0.009951 ns, u_slice0/res_valid to u_merge.u_merge_gate.u_icg/ENA; 1 of 7738 endpoints
+   fail hold/func/FF: -0.019108 ns, u_cfg.bad_cand[6]/QN to u_cfg.leaf_rst_n/SI; 48 of 7765 endpoints
+
+Cause
+-----
+
+* Routing repairs hold to a 25 ps margin on global-route parasitics. The
+  extracted scan paths read up to 44 ps less hold. A 35 ps margin at the tree
+  and routing stages took over 3,000 endpoints and ran the repair out of
+  buffers (see the clock record), so the margin stays at 25 ps.
+* The worst hold paths run from gated ``u_cfg`` registers into the
+  free-running ``u_cfg.leaf_rst_n``, whose clock arrives 120 ps later at FF
+  (466.9 against 586.1 ps in the report). The groups are balanced at SS, and
+  the gated branches, with more cells and less wire than the free-running
+  registers' path, speed up more at FF.
+* The setup miss is a slice output into the enable of a top clock gate,
+  whose clock pin runs ahead of the registers.
+
+Fix
+---
+
+The finish stage runs a timing ECO on the routed database
+(``flow/sorell_cmm/eco.tcl``): a separate session extracts the routed
+database, the repair session reads that SPEF at both corners, repairs setup
+and then hold to 5 ps, legalises the new cells, removes the wires of every net
+whose cells were added, moved or resized, routes those nets globally and then
+in detail.
+
+The first version extracted in the repair session. Extraction drops the
+router's patches from the database it reads, and the detailed router then
+found the whole layout faulty (95,000 markers after 10% of its first pass,
+320,000 after 30%, stopped).
+
+With extraction in its own session, the ECO on the top of commit 21058dd
+repaired what it found and rerouted 114 nets::
+
+   eco: worst setup slack -11.2 ps, hold slack -13.8 ps on extracted parasitics
+   [INFO RSZ-0094] Found 1 endpoints with setup violations.
+   [INFO RSZ-0046] Found 33 endpoints with hold violations.
+   eco: 114 nets routed again
+
+The incremental detailed route then worked over the whole layout: 967
+markers after its first pass (21 minutes), 523 after the second, and it
+stopped in the third on DRT-1231 (a pin without an access point on
+``u_distrib.g_map[5].chain_word[240]/SE``, a net it had not touched). The
+repair is therefore off (``finish(eco_repair)``), and the finish stage
+extracts in its own session and reports the slack.
+
+Result
+------
+
+.. list-table:: Sign-off of the top, worst slack
+   :header-rows: 1
+
+   * - build
+     - setup (SS)
+     - hold (FF)
+   * - 09e5f21
+     - +12.5 ps
+     - -2.5 ps, 3 endpoints
+   * - 5b5ed2e, extraction in the finish session
+     - -10.0 ps, 1 endpoint
+     - -19.1 ps, 48 endpoints
+   * - 7078092 (final)
+     - -11.2 ps, 1 endpoint
+     - -13.8 ps, 10 endpoints
+
+The build of 5b5ed2e also failed routing and DRC: its finish session
+extracted before it saved the database, which dropped the router's patches
+(12,627 M2 minimum-area markers). The final build extracts in a separate
+session and keeps them.
+
+Not done
+--------
+
+* The misses stay open in the pending list. A working repair needs either
+  hold repair to a margin that survives extraction without running out of
+  buffers, or an incremental route that handles pins without access points
+  by rerouting their nets too.
