@@ -4,10 +4,10 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
 set of cases came from a later reading of the plan and the requirements;
-the two that held are S2 and S3 below. Its first case, that balanced result
-port registers overrun the output budget, counts the 420 ps from the ``clk``
-port, while the budget counts from the mean clock arrival at the registers
-(see the plan, Result port registers), so it is not listed. Every finding
+the two that held are S2 and S3 below. Its first case, S1, that balanced
+result port registers overrun the output budget, counts the 420 ps from the
+``clk`` port, while the budget counts from the mean clock arrival at the
+registers (see the plan, Result port registers), so it needed no fix. Every finding
 below is fixed in the plan and in the specification. The last column names the test or run that shows the case.
 Bench runs are the ``+test=`` runs of the top-level testbench.
 
@@ -100,6 +100,15 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
        map.
      - Reference model self-check; bench ``edges`` at ``WINDOW`` = 3 and
        the second bench at ``WINDOW`` = 2.
+   * - S1
+     - Balanced result port registers, about 900 ps into the tree, leave
+       nothing of the 420 ps output budget counted from the ``clk`` port.
+     - none
+     - None: the budget counts from the mean register clock, so the
+       insertion cancels.
+     - Flat timing of the final builds: result ports +109.9 ps at SS and
+       +75.8 ps hold at FF (run record *Result port slack on the built
+       tree*).
    * - S2
      - A map header launched one cycle after a candidate reached the near
        slice column before the candidate read the map, so the candidate got

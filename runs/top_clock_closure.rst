@@ -93,3 +93,49 @@ levels. Three changes were made to approach it:
    from 46.2 ps (481.4 to 527.6) to 46.5 ps (398.4 to 444.9).
 #. The top's gate balance was made to converge, with the wide leaves split
    so that every register hangs on a short leaf.
+
+``make skew`` on the final builds (slice c3d65cc, top 7078092) at SS::
+
+   group        sinks    min ps   mean ps    max ps
+   top           3310     959.1    1035.8    1161.0
+   u_phy            1    1044.1    1044.1    1044.1
+   u_slice0      2228    1065.4    1084.1    1111.9
+   u_slice3      2228    1033.0    1051.6    1079.5
+   skew across both levels: 201.9 ps over 21135 sinks (limit 30.0 ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - skew across levels
+     - top registers
+     - slice registers, all eight
+     - mean clock at the top's registers (sign-off, SS)
+   * - 09e5f21
+     - 175.1 ps
+     - 222 ps (sign-off figure)
+     - 45.2 ps inside one slice
+     - 904.4 ps
+   * - slice c3d65cc, top 7078092
+     - 201.9 ps
+     - 959.1 to 1,161.0 ps
+     - 1,033.0 to 1,112.6 ps
+     - 974.8 ps
+
+The shorter slice tree did not shorten the chip's insertion. The top's own
+registers came out at about 1,070 ps on the new placement, one leaf buffer
+deeper than before, and the slice trunk was delayed by five buffers to meet
+them, so the slice registers arrive near 1,050 to 1,085 ps. What limits the
+figure:
+
+* The top's own registers spread over 202 ps. The gated groups' means spread
+  over 89 ps after the balance, whose delay buffers move a group by 25 to
+  80 ps, and registers within a group spread further by their leaf depth.
+* The slice registers alone spread over 46.5 ps, over the 30 ps target
+  before any top skew is added.
+* The balance is made at SS; the gated branches and the free-running
+  registers scale differently to FF, so a tighter SS balance does not carry
+  over to hold.
+
+The skew target is not met after these three changes and stays in the
+pending list with this figure.
