@@ -191,3 +191,20 @@ Not checked
 * The slice's two boundary data gates count with its root gate as first gates.
   The 24 first gates of the slices together take 0.3% of the chip's idle
   power.
+
+Final builds
+------------
+
+``make idle-power`` on the final builds (slice c3d65cc, top 7078092) passed
+in one run, workload and power sessions together::
+
+   cmm_slice at TT: idle 0.285 mW, full load 5.256 mW
+   cmm_slice: idle standard-cell power is 5.4% of full load (limit 15.0%)
+   cmm_slice: of the idle power, free-running branches 83.5%, first clock gates 0.4%
+   sorell_cmm at TT: idle 3.965 mW, full load 59.782 mW
+   sorell_cmm: idle standard-cell power is 6.6% of full load (limit 15.0%)
+   sorell_cmm: of the idle power, free-running branches 89.2%, first clock gates 0.7%, top logic 0.7%
+   IDLE POWER PASS
+
+The chip's ratio rose from 5.8% to 6.6%, with the longer top tree and its
+split leaves on the free-running registers.

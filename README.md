@@ -11,8 +11,12 @@ the receive PHY. The top (`sorell_cmm`) holds the PHY interface, the
 distributor, the configuration decoder and the result merger, and returns one
 96-bit result per cycle, 13 cycles after the candidate leaves the PHY.
 
-**Status: the slice is signed off (`SIGNOFF PASS`); the top is not (`SIGNOFF OPEN`).** See
-the table below and `signoff/pending`. RTL freeze is declared (see Freeze).
+**Status: the slice is signed off (`SIGNOFF PASS`); the top is not.** Its
+whole sign-off run passed 24 checks and failed the rest only on setup, hold,
+clock slew and pending rows that were then removed; a run of the routing,
+IR, LVS, electrical, slack and clocks checks with the current pending list
+(`build/signoff/top_recheck`) passes four and leaves slack and clocks OPEN.
+See the table below and `signoff/pending`. RTL freeze is declared (see Freeze).
 
 ![routed top level](doc/images/sorell_cmm_routed.png)
 
@@ -21,30 +25,32 @@ the table below and `signoff/pending`. RTL freeze is declared (see Freeze).
 Figures name the commit and the run that made them. Runs are described in
 `runs/` (table `runs/runs.csv`, sign-off figures in `runs/signoff.csv`).
 "Estimate" marks a figure that rests on the SRAMs' typical-only views. The
-builds are those of commit 09e5f21 (`make cmm_slice-views sorell_cmm-final`).
+slice was built at commit c3d65cc (`make cmm_slice-views`), the top at commit
+7078092 (`make sorell_cmm-final`), each from committed files; the sign-off
+runs are `build/signoff/cmm_slice` and `build/signoff/sorell_cmm` of those
+builds.
 
 | target | limit | result | commit, run |
 |---|---|---|---|
-| throughput | 1 result per cycle | 1.000 | 09e5f21, `signoff run` of both levels (bench) |
+| throughput | 1 result per cycle | 1.000 | c3d65cc, slice sign-off run (bench) |
 | latency, PHY pins to result | at most 14 cycles | 13 | same |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% and 100%; slice 28/30 and 17/20, top 30/30 and 19/20 | same |
-| cells per slice (synthesis) | planned 22,000, at most 66,000 | 14,768 at `WINDOW` 3 | 09e5f21, `signoff run signoff/cmm_slice.toml` (size) |
-| cells at the top (synthesis) | planned 14,000, at most 42,000 | 8,220 | 09e5f21, `signoff run signoff/sorell_cmm.toml` (size) |
-| slice outline and utilization | 1:1.2 at 54% | 124.4 x 149.0 um (1:1.198); 54.7% placed, 55.2% routed | 09e5f21, slice sign-off run (placement) |
-| slice timing, every mode and corner | 0 ps or more | setup +12.6 ps, hold +12.2 ps (estimate) | 09e5f21, slice sign-off run; runs/slice_route.rst run 8 |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% and 100%; slice 28/30 and 17/20, top 30/30 and 19/20 | both sign-off runs |
+| cells per slice (synthesis) | planned 22,000, at most 33,000 | 14,768 at `WINDOW` 3 | c3d65cc, slice sign-off run (size) |
+| cells at the top (synthesis) | planned 14,000, at most 21,000 | 8,220 | 7078092, top sign-off run (size) |
+| slice outline | 124.416 x 149.040 um, at most 18,545 um2 | 124.416 x 149.040 um, 18,543 um2 | c3d65cc, slice sign-off run (goals) |
+| slice timing, every mode and corner | 0 ps or more | setup +23.5 ps, hold +4.8 ps (estimate) | c3d65cc, slice sign-off run |
 | slice layout, DRC, LVS, static drop | clean; 0.7% | pass; drop 0.42% VDD, 0.41% VSS | same |
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | same |
-| top timing, every mode and corner | 0 ps or more | setup +12.5 ps; hold -2.5 ps at FF, 3 endpoints | 09e5f21, `signoff run signoff/sorell_cmm.toml`; runs/top_route.rst |
-| top layout | clean | DRC and levels pass; 8 rail shorts to slice obstructions; LVS 8 shorts through the slices' shared tie net | same |
-| top electrical and clocks | limits of the sign-off configuration | 30 pins over the slew limit at SS; clock slew 169.6 ps at TT on 80 pins | same |
-| top channels and die | channels at most 12 um | 10.368 um; die 641.4 x 340.7 um, 74.6% | same (placement) |
-| static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | slice 0.42%; top VDD 2.64%, VSS 16.05%; summed VDD 3.05%, VSS 16.47% | both sign-off runs (ir); `make own-checks` (ir-sum) |
-| SLVT share | at most 35% of cells | 5.9% flat (slice 6.3%, top 0.8%) | 09e5f21 builds, `make own-checks` (vt-share) |
-| scan chains | at most about 1,200 flops, balanced within 10% per level | slice 741, 742, 742; top 1,102, 1,102, 1,103; all 27 shift through at the top | 09e5f21 builds, `make scan-shift` (PASS at both levels) |
-| skew across levels | 30 ps at SS | not met: 175.1 ps over both levels (45.2 ps inside the slice alone) | 09e5f21 builds, `make own-checks` (skew) |
-| idle power | at most 15% of full load | 5.8% for the chip (slice 4.6%) | 09e5f21 builds, `make own-checks` (idle-power) |
-| flat timing, both levels | 0 ps or more | not met: setup -4.8 ps (func, SS), hold -2.5 ps (FF); slice alone +13.4 and +12.2 ps | 09e5f21 builds, `make own-checks` (flat-timing) |
-| sign-off | SIGNOFF PASS at both levels | slice PASS; top OPEN (24 checks pass, routing, ir, lvs, slack, clocks and electrical stand in `signoff/pending`) | both sign-off runs, the top's after its crossings were listed and its figures recorded |
+| top timing, every mode and corner | 0 ps or more | setup -11.2 ps at SS on 1 endpoint; hold -13.8 ps at FF on 10 endpoints | 7078092, top sign-off run |
+| top layout, DRC, LVS | clean | DRC, LVS and routing pass; no short, no router marker | same |
+| top electrical and clocks | limits of the sign-off configuration; clock slew 60 ps at TT | slew, load and fanout pass at every corner; clock slew 67.2 ps at TT on 1 of 3,310 register clock pins, the rest at most 60 ps | same |
+| static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | slice 0.42% VDD, 0.41% VSS; top 1.24% VDD, 1.21% VSS, 0.63% `VDD_PHY`; summed 1.66%, 1.63% and 0.63%, pass | both sign-off runs (ir); `make ir-sum` |
+| SLVT share | at most 35% of cells | 5.4% flat (slice 5.8%, top 1.1%) | `make vt-share` on both final builds |
+| scan chains | at most about 1,200 flops, balanced within 10% per level | slice 741, 742, 742; top 1,102, 1,102, 1,103; all 27 chains shift through at the top (pass at both levels) | `make scan-shift` on both final builds |
+| skew across levels | 30 ps at SS | not met: 201.9 ps over both levels (top registers 959 to 1,161 ps, slice registers 46.5 ps alone); runs/top_clock_closure.rst | `make skew` on both final builds |
+| idle power | at most 15% of full load | 6.6% for the chip (3.965 mW against 59.782 mW at TT), slice 5.4%; 89.2% of the chip's idle power is the free-running branches | `make idle-power` on both final builds |
+| flat timing, both levels | 0 ps or more | not met: setup -23.8 ps (func, SS, 1 endpoint), hold -13.8 ps (FF); every driver annotated | `make flat-timing` on both final builds |
+| sign-off | SIGNOFF PASS at both levels | slice PASS; top OPEN (setup -11.2 ps, hold -13.8 ps at FF, clock slew 67.2 ps on 1 pin) | both sign-off runs |
 
 ## Layout
 
@@ -76,6 +82,7 @@ signed off. The ASAP7 platform is read where it is installed
     make model           # reference-model self-check
     make cmm_slice-final # slice to GDS; likewise sorell_cmm-place and so on
     make signoff         # every level from a clean checkout to GDS, then signoff and the own checks
+    make handoff         # hand-off views of both levels into build/handoff, with a manifest
 
 `build/` holds every result and is not committed. The test command is
 `make test`.
@@ -91,25 +98,30 @@ failing test; CI runs the bench, coverage and mutants on every change
 
 ## Open
 
-* The top fails sign-off on six checks, each in `signoff/pending` with its
-  figure and cause (runs/top_route.rst): rail shorts and a VSS drop at the
-  spine's edge rows, which end exactly on the slice edges; LVS shorts through
-  the one tie net that drives both constant outputs of each slice; slew on
-  long spine nets; clock slew on the free-running top registers; hold
-  -2.5 ps on three scan paths; VDD drop 2.64%.
-* Skew across levels: the slice alone spreads 45.2 ps, the top's registers
-  222 ps, against 30 ps.
-* Three own checks across both levels fail and stand in `signoff/pending`
-  with their figures: flat timing, skew and the IR sum. Scan shift, SLVT
-  share, idle power and the four-state run pass.
-* The locked cell counts (44,000 per slice, 28,000 at the top) are twice the
-  planned 22,000 and 14,000 of the requirements, which doubles the size
-  check's allowance; this stands in `signoff/pending` as `lock_cells`.
+* The top is not signed off. Its sign-off run on the build of 7078092 misses
+  three checks, each in `signoff/pending` with its figure and cause:
+  setup -11.2 ps on one slice output into a top clock gate enable, hold
+  -13.8 ps at FF on ten scan paths between gated and free-running `u_cfg`
+  registers, and 67.2 ps of clock slew at TT on one register. The
+  routed-database timing repair in the finish stage is written but off,
+  because its incremental detailed route did not converge
+  (runs/top_hold.rst).
+* Two own checks across both levels fail and stand in `signoff/pending` with
+  their figures: flat timing (the top's setup and hold misses, seen flat) and
+  skew across levels (201.9 ps against 30 ps, after three changes, with what
+  limits it in runs/top_clock_closure.rst). Scan shift, SLVT share, IR sum,
+  idle power and the four-state run pass.
+* The integration notes (`doc/integration.rst`) still carry the figures of
+  the builds of 09e5f21, each naming its run; `make handoff` has not been run
+  on the final builds.
 * `WINDOW` 2 is tested by the project's own target (`make bench-window2`),
   because `signoff` builds the design once and a second bench with a define
   ran against the `WINDOW` 3 netlist.
-* The stage stamps leave out `flow/gds.py`, so a change there alone does not
-  restream a GDS.
+* The release build (`signoff run --release` from a clean clone through
+  `make signoff`) has not been run.
+* A build folder assembled from copies of another build's stages was rebuilt
+  from synthesis by `make` although every stage stamp matched; the cause was
+  not found.
 
 The layout pictures of both levels, placed and routed, are in `doc/images/`,
 written by `flow/image.tcl` (`make LEVEL-image`).
