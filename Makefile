@@ -6,9 +6,11 @@ export FLOW_HOME PDK_ROOT
 
 BUILD := build
 SIGNOFF := signoff
+SIGNOFF_FLAGS ?=
 THREADS ?= 4
+SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: all test function bench-window2 early model signoff signoff-runs own-checks-all handoff clean
+.PHONY: all test function bench-window2 early model signoff signoff-runs release own-checks-all handoff clean
 
 all: signoff
 
@@ -70,9 +72,14 @@ signoff:
 
 signoff-runs:
 	@failed=0; \
-	$(SIGNOFF) run signoff/cmm_slice.toml -j $(THREADS) || failed=1; \
-	$(SIGNOFF) run signoff/sorell_cmm.toml -j $(THREADS) || failed=1; \
+	$(SIGNOFF) run signoff/cmm_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || failed=1; \
+	$(SIGNOFF) run signoff/sorell_cmm.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || failed=1; \
 	exit $$failed
+
+# The release: the same, with the sign-off command's release bars, under
+# which nothing may be open.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # The top reads the slice's abstract and Liberty from its floorplan on.
 build/sorell_cmm/1_synth.odb: | build/cmm_slice/views/done

@@ -8,14 +8,16 @@ STAMP = @mkdir -p $(@D)/logs $(@D)/reports && tclsh flow/stamp.tcl $* $(basename
 # A tool's output goes to its log, whose end is shown when the tool fails.
 RUN = run() { log=$$1; shift; "$$@" > $$log 2>&1 || { tail -n 40 $$log; echo "failed, see $$log"; exit 1; }; }; run
 
-# A level plugs in with its own flow/LEVEL/setup.tcl. Naming its results here
-# keeps make from deleting them as intermediate files.
+# A level plugs in with its own flow/LEVEL/setup.tcl. Its results are named
+# here as not intermediate. As intermediate files (.SECONDARY), a missing
+# later result, such as the one a stopped run deletes, made make rebuild every
+# earlier stage whose stamp rule had run, from synthesis on.
 FLOW_LEVELS := $(patsubst flow/%/setup.tcl,%,$(wildcard flow/*/setup.tcl))
 FLOW_RESULTS := 1_synth.stamp 1_synth.v 1_synth.odb 2_floorplan.stamp 2_floorplan.odb \
   3_1_global.stamp 3_1_global.odb 3_place.stamp 3_place.odb placed.png routed.png \
   4_cts.stamp 4_cts.odb 5_route.stamp 5_route.odb \
   6_final.stamp 6_final.odb 6_final.gds views.stamp views/done
-.SECONDARY: $(foreach level,$(FLOW_LEVELS),$(addprefix build/$(level)/,$(FLOW_RESULTS)))
+.NOTINTERMEDIATE: $(foreach level,$(FLOW_LEVELS),$(addprefix build/$(level)/,$(FLOW_RESULTS)))
 .DELETE_ON_ERROR:
 .PHONY: FORCE ci-place
 FORCE:

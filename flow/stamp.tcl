@@ -16,7 +16,7 @@ set stages {
   3_place    {{flow/place.tcl} {place} 3_1_global.stamp}
   4_cts      {{flow/cts.tcl clock.tcl} {cts route} 3_place.stamp}
   5_route    {{flow/route.tcl} {route} 4_cts.stamp}
-  6_final    {{flow/finish.tcl flow/gds.py eco.tcl extract.tcl} {finish} 5_route.stamp}
+  6_final    {{flow/finish.tcl flow/gds.py eco.tcl extract.tcl eco_clock.tcl} {finish} 5_route.stamp}
   views      {{flow/views.tcl} {views} 6_final.stamp}
 }
 if {![dict exists $stages $stage]} { error "unknown stage $stage" }

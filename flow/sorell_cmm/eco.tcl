@@ -3,27 +3,121 @@
 # TIMING ECO
 # Global routes read some scan paths over 20 ps more hold than extraction
 # does, and a slice output into a clock gate enable 10 ps less setup. The
-# last misses are repaired here on extracted parasitics, and only the nets of
-# the new and changed cells and of the cells they pushed aside are routed
-# again. Extraction runs in a session of its own, because it drops the
-# router's patches from the database it reads, and the router then saw the
-# whole layout as faulty.
+# last misses are repaired here on extracted parasitics: one register's clock
+# slew by a buffer, setup by swapping cells for faster flavours of the same
+# footprint, hold by delay buffers. Then the layout is routed again (see
+# DETAILED ROUTE). Extraction runs in a session of its own, because it drops
+# the router's patches from the database it reads, and the router then saw
+# the whole layout as faulty.
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 exec env LEVEL=$level BUILD_DIR=$out STAGE_DB=$out/5_route.odb SPEF=$out/eco.spef \
-  openroad -no_splash -threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}] -exit flow/$level/extract.tcl \
+  openroad -no_splash -threads $threads -exit flow/$level/extract.tcl \
   > $out/logs/6_eco_extract.log 2>@ stderr
+# Nets that the ECO adds or changes are not in the SPEF: they get placement
+# estimates, and every other net the extracted parasitics read over them.
+# Without the estimates, the new clock net of a register read no wire at
+# all, and that register missed hold by 4.6 ps once routed.
+estimate_parasitics -placement
 foreach corner $cts(corners) {
   read_spef -corner $corner $out/eco.spef
 }
-with_test_enable_free {
-  set setup_slack [worst_slack -max]
-  set hold_slack [worst_slack -min]
+proc eco_slack {} {
+  with_test_enable_free {
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+  }
+  return [list $setup $hold]
 }
+lassign [eco_slack] setup_slack hold_slack
 puts [format "eco: worst setup slack %.1f ps, hold slack %.1f ps on extracted parasitics" $setup_slack $hold_slack]
 
-# The repair is off until its detailed route converges. On the top of
-# 21058dd it stopped after 45 minutes with 515 markers left on DRT-1231 (a
-# pin without an access point, on a net that it had not touched).
-if {$finish(eco_repair) && ($setup_slack < $finish(eco_setup_margin) || $hold_slack < $finish(eco_hold_margin))} {
+# The clock slew limit holds at the typical corner, which this session does
+# not load: a session of its own lists the register clock pins over it.
+exec env LEVEL=$level BUILD_DIR=$out STAGE_DB=$out/5_route.odb SPEF=$out/eco.spef \
+  SLEW_LIMIT=$finish(eco_clock_slew) PIN_LIST=$out/eco_clock_pins.txt \
+  openroad -no_splash -threads $threads -exit flow/$level/eco_clock.tcl \
+  > $out/logs/6_eco_clock.log 2>@ stderr
+set handle [open $out/eco_clock_pins.txt]
+set slow_clock_pins [split [string trim [read $handle]] \n]
+close $handle
+puts "eco: [llength $slow_clock_pins] register clock pins over $finish(eco_clock_slew) ps of slew at the typical corner"
+
+# A cell's faster flavour has the same footprint and pins, so a swap needs no
+# placement or routing change.
+proc eco_faster {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base tag]} { return "" }
+  set faster $base[dict get {R L L SL} $tag]
+  if {[llength [get_lib_cells -quiet */$faster]] == 0} { return "" }
+  return $faster
+}
+
+# The stage with the largest delay that has a faster flavour, on the first
+# path under the margin that has one. Path ends live only until the timing
+# changes, so everything is read from them here.
+proc eco_setup_candidate {margin} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -slack_max $margin] {
+    lappend paths [list [$path_end slack] [get_full_name [get_property $path_end startpoint]] [lreverse [[$path_end path] pins]]]
+  }
+  foreach path $paths {
+    lassign $path slack start pins
+    set best ""
+    set best_delay -1
+    set previous_arrival ""
+    set started 0
+    foreach pin $pins {
+      # the data path begins at the start point; the clock path is left alone
+      if {!$started} {
+        set started [expr {[get_full_name $pin] eq $start}]
+        if {!$started} continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      set fall [get_property $pin arrival_max_fall]
+      if {$fall > $arrival} { set arrival $fall }
+      if {[get_property $pin direction] eq "output" && $previous_arrival ne ""} {
+        set cell [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        set faster [eco_faster $master]
+        set sequential [expr {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DLL|ICG)} $master]}]
+        if {$faster ne "" && !$sequential && $arrival - $previous_arrival > $best_delay} {
+          set best [list [get_full_name $cell] $faster $master $slack]
+          set best_delay [expr {$arrival - $previous_arrival}]
+        }
+      }
+      set previous_arrival $arrival
+    }
+    if {$best ne ""} { return $best }
+  }
+  return ""
+}
+
+proc eco_swap_for_setup {margin limit} {
+  set swaps 0
+  while {$swaps < $limit} {
+    with_test_enable_free {
+      set candidate [eco_setup_candidate $margin]
+    }
+    if {$candidate eq ""} break
+    lassign $candidate name faster master slack
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
+    puts "eco: $name $master -> $faster on a path of [sta::format_time $slack 1] ps setup slack"
+    incr swaps
+  }
+  return $swaps
+}
+
+proc eco_hold_endpoints {margin} {
+  set pins {}
+  with_test_enable_free {
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      lappend pins [get_full_name [$path_end pin]]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+if {$finish(eco_repair) && ($setup_slack < $finish(eco_setup_margin) || $hold_slack < $finish(eco_hold_margin) || [llength $slow_clock_pins])} {
   set block [ord::get_db_block]
   set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
   set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
@@ -31,19 +125,83 @@ if {$finish(eco_repair) && ($setup_slack < $finish(eco_setup_margin) || $hold_sl
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-
   global_route -start_incremental
+
+  # CLOCK SLEW
+  # A register far from its tree buffer gets a buffer halfway along the wire.
+  set buffer_master [kit_cell $cts(leaf_buffer) RVT]
+  set count 0
+  foreach entry $slow_clock_pins {
+    lassign $entry name slew
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} { error "no driver on the clock net of $name" }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x1 y1
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x2 y2
+    set x [um [expr {($x1 + $x2) / 2}]]
+    set y [um [expr {($y1 + $y2) / 2}]]
+    $db_net setDoNotTouch 0
+    insert_buffer -buffer_cell $buffer_master -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
+    $db_net setDoNotTouch 1
+    set new_net [[sta::sta_to_db_pin $pin] getNet]
+    $new_net setDoNotTouch 1
+    puts "eco: $buffer_master at ($x, $y) on the clock of $name ($slew ps at the typical corner), net [$new_net getName]"
+    incr count
+  }
+
+  # SETUP
+  set swaps [eco_swap_for_setup $finish(eco_setup_margin) 40]
+  lassign [eco_slack] setup_slack hold_slack
+  puts [format "eco: %d cells swapped for faster flavours; setup slack %.1f ps, hold slack %.1f ps" $swaps $setup_slack $hold_slack]
+
+  # HOLD
   with_test_enable_free {
-    repair_timing -setup -setup_margin $finish(eco_setup_margin) -repair_tns 100
     repair_timing -hold -hold_margin $finish(eco_hold_margin)
   }
+  # Hold repair can leave a few endpoints: each gets delay cells ahead of it.
+  set hold_cell [lindex [get_lib_cells */[kit_cell $finish(eco_hold_cell) RVT]] 0]
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    set ends [eco_hold_endpoints $finish(eco_hold_margin)]
+    if {[llength $ends] == 0} break
+    foreach name $ends {
+      set pin [get_pins $name]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list [um $x] [um $y]] \
+        -buffer_name eco_hold_$added -net_name eco_holdnet_$added
+      incr added
+    }
+  }
+  lassign [eco_slack] setup_slack hold_slack
+  puts [format "eco: %d delay cells added by hand; setup slack %.1f ps, hold slack %.1f ps before routing" $added $setup_slack $hold_slack]
+
+  # PLACEMENT
+  # Cells that kept their place and master are locked, so only new and
+  # resized cells move; the pins of the others keep their access.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      lappend held [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
   detailed_placement
+  foreach entry $held {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
   check_placement -verbose
 
   set touched [dict create]
+  set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    incr changed
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net 1 }
@@ -52,7 +210,46 @@ if {$finish(eco_repair) && ($setup_slack < $finish(eco_setup_margin) || $hold_sl
   foreach net [dict keys $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route(end_iterations) -verbose 1
+  # A detailed route over a routed database worked over the whole die and
+  # found some 600 markers even where nothing had changed, and it did not
+  # converge. With every signal and clock wire removed, the router starts
+  # from the global routes, as at the routing stage.
+  if {$finish(eco_route) eq "full"} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set touched $net 1
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  } elseif {$finish(eco_route) ne "incremental"} {
+    error "finish(eco_route) is full or incremental, not $finish(eco_route)"
+  }
+  puts "eco: $changed cells new, moved or changed; [dict size $touched] nets routed again"
+
+  # DETAILED ROUTE
+  # In the incremental mode the router can stop on a pin that has no access
+  # point (DRT-1231), on a net that the ECO did not touch. That net's wires
+  # go too, and the route runs again.
+  for {set attempt 1} {1} {incr attempt} {
+    set log $reports/6_eco_route_$attempt.log
+    if {![catch {tee -file $log [list detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route(end_iterations) -verbose 1]} message]} break
+    if {$attempt >= $finish(eco_route_attempts)} { error "eco: detailed route failed $attempt times: $message" }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    foreach {- inst_name term} [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text] {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+      if {$inst eq "NULL"} { set inst [$block findInst $inst_name] }
+      if {$inst eq "NULL"} { error "eco: no instance $inst_name named by the router" }
+      set net [[$inst findITerm $term] getNet]
+      if {$net ne "NULL"} { lappend nets $net }
+    }
+    if {[llength $nets] == 0} { error "eco: detailed route failed: $message" }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      puts "eco: wires of [$net getName] removed after $message"
+    }
+  }
 }

@@ -134,6 +134,10 @@ set route(cap_margin) 20                  ;# %
 set finish(fill_cells) {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 set finish(block_gds) {cmm_slice build/cmm_slice/6_final.gds}
 set finish(black_boxes) {cmm_rx_phy}   ;# the PHY has abstract and timing views only
-set finish(eco_repair) 0
+set finish(eco_repair) 1
 set finish(eco_setup_margin) 5            ;# ps
-set finish(eco_hold_margin) 5             ;# ps
+set finish(eco_hold_margin) 10            ;# ps, routing moved repaired endpoints by up to 4 ps
+set finish(eco_hold_cell) BUFx2           ;# about 11 ps at FF
+set finish(eco_clock_slew) 55             ;# ps at TT, 5 ps inside the clock slew limit
+set finish(eco_route_attempts) 3
+set finish(eco_route) full               ;# full or incremental (see eco.tcl)
