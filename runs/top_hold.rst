@@ -78,10 +78,60 @@ extracted before it saved the database, which dropped the router's patches
 (12,627 M2 minimum-area markers). The final build extracts in a separate
 session and keeps them.
 
-Not done
---------
+Second ECO: repair on extracted parasitics, then route again
+------------------------------------------------------------
 
-* The misses stay open in the pending list. A working repair needs either
-  hold repair to a margin that survives extraction without running out of
-  buffers, or an incremental route that handles pins without access points
-  by rerouting their nets too.
+A detailed route on the routed top, with no change made at all, found
+markers all over the die: 95 after 10% of its first pass, 198 after 30%
+(scratch session on the database of 7078092, stopped there). The incremental
+ECO of this stage behaved the same with its 38 new and changed cells: 690
+markers after the first pass, about 500 after the third, and no further
+progress. The markers do not come from the repair, so the ECO now removes
+every signal and clock wire after the repair and routes the whole top again
+from the global routes, as the routing stage does. That route converged like
+the routing stage's: 7,083 markers after the first pass, 7 after the fourth,
+0 after the fifth, in 61 minutes on four threads.
+
+The repair itself (``flow/sorell_cmm/eco.tcl``), on extraction of the routed
+database:
+
+* Clock slew: a session of its own loads the typical corner, where the limit
+  applies, and lists the register clock pins over 55 ps. The one pin found
+  (``u_distrib.g_map[4].chain_valid[1]``, 67.2 ps, 72 um from its tree
+  buffer) gets a BUFx8 halfway along the wire.
+* Setup: the stage with the largest delay on a failing path is swapped for
+  the faster flavour of the same cell (same footprint and pins): ``_9546_``
+  OR3x1 from RVT to LVT and ``place5205`` BUFx3 from LVT to SLVT, which took
+  the slice-output path into the merge gate from -11.2 to +15.9 ps.
+* Hold: ``repair_timing -hold`` to a 10 ps margin, and delay buffers by hand
+  for any endpoint it leaves (none were left).
+* Nets that the ECO adds are not in the SPEF. They get placement estimates,
+  and every other net keeps its extracted parasitics.
+
+.. list-table:: Finish stage of the top, worst slack at SS (setup) and FF (hold)
+   :header-rows: 1
+
+   * - run
+     - repair
+     - before the route
+     - after the route and extraction
+   * - ``top_eco_1`` (scratch)
+     - 35 hold buffers to 5 ps; new clock net without parasitics
+     - setup +15.9 ps, hold +5.0 ps
+     - setup +15.8 ps, hold -4.6 ps on 1 endpoint (the register behind the
+       new clock buffer, whose new clock net the repair saw with no wire)
+   * - ``top_eco_2`` (final, commit 66ca131)
+     - 20 hold buffers to 10 ps over 105 endpoints; placement estimates on
+       new nets
+     - setup +15.9 ps, hold +10.0 ps
+     - setup +15.1 ps, hold +7.3 ps
+
+The finish stage's own figures are from its report files
+(``reports/6_final_paths.txt``, ``6_final_hold.txt``)::
+
+   15.1     9      u_slice0/res_valid      u_merge.u_merge_gate.u_icg/ENA
+            7.3   slack (MET)
+
+Routing the whole top again took 61 of the stage's 64 minutes. On the second
+run, routing moved the repaired endpoints by up to 3 ps, which the 10 ps
+margin covers.
