@@ -7,9 +7,12 @@ in ASAP7. It holds the eight matcher slices as hardened instances
 ``u_phy``. Port behaviour is given in *Sorell-CMM interface*, and the
 floorplan, clocking and power plan in *Sorell-CMM design specification*.
 
-The slice is signed off. The top is not: its sign-off ends OPEN, with the
-misses listed under Known limits. Every figure here comes from the builds of
-commit 09e5f21 and names the run that gave it. The runs are:
+Both levels pass the sign-off command: the slice with ``SIGNOFF PASS``, and
+the top with every check passed (its run failed only on three pending rows
+that no longer failed and were then removed). Two checks of our own across
+both levels do not pass; they are listed under Known limits. Every figure
+here comes from the builds of commit c3d65cc (slice) and 66ca131 (top) and
+names the run that gave it. The runs are:
 
 .. list-table::
    :header-rows: 1
@@ -17,9 +20,9 @@ commit 09e5f21 and names the run that gave it. The runs are:
 
    * - run
      - what it is
-   * - ``top_open``
+   * - ``sorell_cmm``
      - ``signoff run signoff/sorell_cmm.toml`` on the final top database, in
-       sign-off run folder ``top_open``
+       sign-off run folder ``sorell_cmm``
    * - ``cmm_slice``
      - ``signoff run signoff/cmm_slice.toml`` on the final slice database, in
        sign-off run folder ``cmm_slice``
@@ -28,12 +31,12 @@ commit 09e5f21 and names the run that gave it. The runs are:
    * - scan-shift
      - ``make scan-shift`` on the final netlists of both levels
    * - own-checks
-     - ``make own-checks`` (flat timing, skew, SLVT share, IR sum) on both
-       final databases
+     - ``make own-checks`` (flat timing, skew, SLVT share, IR sum, idle
+       power) on both final databases
    * - idle-power
      - the power sessions and the summary step of ``make idle-power``, with
        the clock-network breakdown, on the activity of its workload run on
-       both final netlists (run folder ``checks_idle/breakdown``, run record
+       both final netlists (run folder ``checks/idle_power``, run record
        *Idle power breakdown*)
 
 Hand-off views
@@ -174,27 +177,27 @@ chip delivers no separate clock to the PHY.
      - shortest tree path
      - longest tree path
    * - SS
-     - 904.4
-     - 443.2
-     - 979.7
+     - 973.4
+     - 574.8
+     - 1,089.4
    * - TT
-     - 654.2
-     - 337.5
-     - 732.0
+     - 701.9
+     - 425.0
+     - 807.4
    * - FF
-     - 508.7
-     - 273.0
-     - 586.5
+     - 544.1
+     - 335.9
+     - 641.8
 
 The mean is taken over the 3,310 top registers, with the slices as their
 Liberty views, and it is the arrival that the constraints reference. It comes
-from the clocks check of run ``top_open`` (figures
+from the clocks check of run ``sorell_cmm`` (figures
 ``clock_arrival_clk_func_SS_ns`` and so on). The shortest and longest paths
 are the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
 ``clk`` pin in the hand-off Liberty of each corner. Timed flat across both
 levels at SS with late arrivals (own-checks, skew), the top registers arrive
-between 889.5 and 1064.6 ps (mean 961.4 ps), the slice registers between
-977.5 and 1043.4 ps, and the PHY clock pin at 994.3 ps.
+between 957.8 and 1,177.8 ps (mean 1,034.3 ps), the slice registers between
+1,032.1 and 1,111.2 ps, and the PHY clock pin at 1,042.6 ps.
 
 Port budgets
 ------------
@@ -215,23 +218,23 @@ of the top place them, and sign-off times them that way.
    * - ``rst_n``
      - input delay 470 ps max, 0 ps min
      - 443 ps (941 - 28 - 470)
-     - 1432.8 ps max, 846.0 ps min
-     - setup -645.4 ps, hold 682.0 ps
+     - 1,503.6 ps max, 913.2 ps min
+     - setup -678.1 ps, hold 747.6 ps
    * - ``result_valid``, ``result_data``
      - output delay 420 ps max, 0 ps min
      - 493 ps (941 - 28 - 420)
-     - -542.8 ps max, -846.0 ps min
-     - ``clk`` to ``result_valid`` 1132 to 1139 ps, to ``result_data`` 1092
-       to 1336 ps
+     - -613.6 ps max, -913.2 ps min
+     - ``clk`` to ``result_valid`` 1,281 to 1,283 ps, to ``result_data``
+       1,195 to 1,340 ps
    * - ``scan_in``
      - hold only (setup not checked in ``func``)
      - none
-     - 1432.8 ps max, 846.0 ps min
+     - 1,503.6 ps max, 913.2 ps min
      - hold only
    * - ``scan_out``
      - hold only (setup not checked in ``func``)
      - none
-     - -542.8 ps max, -846.0 ps min
+     - -613.6 ps max, -913.2 ps min
      - from the falling ``clk`` edge
    * - ``scan_en``
      - held at 0
@@ -242,16 +245,16 @@ of the top place them, and sign-off times them that way.
 The Liberty figures are at 5.76 fF, the load index next above the 5 fF that
 the constraints put on the outputs, and they carry no on-chip variation
 derate. At SS the port slacks of the hand-off SDC check, which agree with
-run ``top_open``, are:
+run ``sorell_cmm``, are:
 
 * inputs (``rst_n``, since ``scan_in`` has no setup check in ``func``): setup
-  +78.0 ps, hold +69.1 ps
-* outputs: setup +12.5 ps (``result_data[28]``), hold +225.6 ps
+  +49.8 ps, hold +69.1 ps
+* outputs: setup +82.4 ps (``result_data[68]``), hold +230.8 ps
 
 The 493 ps of the result ports do not include the block's clock insertion.
 They cover the port register's clock-to-output, the buffers and the wire to
 the east edge, and whatever the port register's clock runs behind the mean.
-Seen from the ``clk`` pin, a result leaves up to 1336 ps after the edge at SS,
+Seen from the ``clk`` pin, a result leaves up to 1,340 ps after the edge at SS,
 more than one period later. This is correct only if the sorter's capture
 clock arrives with the same insertion as our registers, which the design
 specification assumes (Clocking, Result port registers). A sorter clocked at
@@ -324,39 +327,41 @@ Supplies and bumps
      - static drop, slice / top / sum
      - runs
    * - ``VDD``
-     - 58 over the core, alternating with ``VSS`` on a 40 um array, 16 um
-       pads
-     - 897 mW, 1.28 A
-     - 0.42% / 2.64% / 3.05%
-     - ``cmm_slice``, ``top_open``, own-checks
+     - 50 over the core, alternating with ``VSS`` on an array of 14 columns
+       and 8 rows, 20 um pads
+     - 899 mW, 1.28 A
+     - 0.42% / 1.24% / 1.66%
+     - ``cmm_slice``, ``sorell_cmm``, own-checks
    * - ``VSS``
-     - 58 over the core, 13 over the PHY
-     - 1,048 mW returned, 1.50 A
-     - 0.41% / 16.05% / 16.47%
-     - ``cmm_slice``, ``top_open``, own-checks
+     - 50 over the core, 13 over the PHY
+     - 1,050 mW returned, 1.50 A
+     - 0.41% / 1.21% / 1.63%
+     - ``cmm_slice``, ``sorell_cmm``, own-checks
    * - ``VDD_PHY``
      - 14 over the PHY, alternating with ``VSS`` on a 20 um array, 12 um
        pads
      - 150 mW, 0.21 A (assumed 0.7 V)
-     - n/a / 0.71% / 0.71%
-     - ``top_open``
+     - n/a / 0.63% / 0.63%
+     - ``sorell_cmm``, own-checks
 
 The limit is 2.5% per rail, shared as 0.7% in the slice and 1.8% at the top.
 The powers are the ``Total power`` lines of the ``ir`` logs of run
-``top_open``, on the workload's loaded window at TT with 0.7 V supplies. They
+``sorell_cmm``, on the workload's loaded window at TT with 0.7 V supplies. They
 rest on the SRAMs' typical-only views and on the PHY's stated 150 mW, so they
 are estimates. The drops are measured from ideal bumps, and the package's drop
-comes on top of them.
+comes on top of them. The sums are those of ``make ir-sum``.
 
-The core array has 16 columns and 8 rows on a 40 um pitch, starting at
-(20.679, 30.370) um, with ``VDD`` where the column and row indices add to an
-even number and ``VSS`` where they add to an odd one. Sites over the PHY and
-its halo are left out. Over the PHY a 3 x 9 array on a 20 um pitch starts at
+The core array's columns lie on a 44.928 um pitch, three to each slice pitch
+of 134.784 um, from x = 22.896 to 606.960 um, so that a column runs on the
+centre line of every slice. Its 8 rows lie on a 40 um pitch from
+y = 30.370 um. ``VDD`` sits where the column and row indices add to an even
+number and ``VSS`` where they add to an odd one. Sites over the PHY and its
+halo are left out. Over the PHY a 3 x 9 array on a 20 um pitch starts at
 (11.080, 90.448) um, with ``VDD_PHY`` on even sums and ``VSS`` on odd ones.
-The counts follow from this array on the final die and PHY outline, and the
+The counts follow from these arrays on the final die and PHY outline, and the
 floorplan stage stops unless its feed points match the committed
-``flow/sorell_cmm/bumps.toml`` that sign-off reads. Each bump lands on M9
-straps of its net.
+``flow/sorell_cmm/bumps.toml`` that sign-off reads. Each bump lands on the M9
+straps of its net (2 um wide, seven to a column pitch).
 
 Receive PHY
 -----------
@@ -367,7 +372,7 @@ the spine. A placement blockage from (1.08, 70.448) to (71.08, 270.448) um
 keeps a 10 um halo free of cells on its north, east and south sides. The PHY
 abstract blocks M1 to M3 over the whole cell and M4 to M7 up to 0.5 um from
 its east edge, where its pins are. Its supply is ``VDD_PHY`` and ``VSS`` on
-M8 stripes, which the block's M9 straps over the PHY (2.0 um wide, 6.4 um
+M8 stripes, which the block's M9 straps over the PHY (2.0 um wide, 6.418 um
 pitch) connect to the bumps above.
 
 The PHY views assume the datasheet figures: 120 ps of internal clock insertion
@@ -436,43 +441,28 @@ Known limits
    * - item
      - figure
      - run
-   * - top hold
-     - -2.5 ps at FF in ``func`` and ``shift``, three scan paths into a map
-       station and a channel valid register
-     - ``top_open``
-   * - flat timing
-     - setup -4.8 ps in ``func`` at SS (top ``cand_data`` register into slice
-       7), hold -2.5 ps at FF
+   * - flat timing across both levels
+     - hold -8.3 ps at FF in ``func`` and ``shift`` on 10 paths from top
+       registers into slice input registers (total -64.0 ps); setup
+       +2.4 ps. The top's sign-off reads the same paths at the slice pins at
+       +7.3 ps, likely because the slice views carry the slice's clock
+       insertion without on-chip variation derate.
      - own-checks
    * - clock skew across both levels
-     - 175.1 ps at SS over 21,135 register clock pins, against 30 ps, with
-       45.2 ps inside the slice alone
+     - 220.0 ps at SS over 21,135 register clock pins, against 30 ps, with
+       46.5 ps inside the slice alone
      - own-checks
-   * - top clock slew
-     - 169.6 ps at TT against 60 ps on 80 of 3,310 register clock pins
-       (free-running top registers)
-     - ``top_open``
-   * - top signal slew
-     - 30 pins over 320 ps at SS, worst 435 ps on long spine nets
-     - ``top_open``
-   * - static drop
-     - top ``VDD`` 2.64% and ``VSS`` 16.05% against 1.8%, and summed 3.05%
-       and 16.47% against 2.5%
-     - ``top_open``, own-checks
-   * - routing shorts
-     - 8 shorts of the spine's edge-row ``VSS`` M2 rail with slice
-       obstructions at y = 150.115 and 190.625 um
-     - ``top_open``
-   * - LVS shorts
-     - 8, one per slice: ``res_data[95]`` and ``stat_set0[0]`` of each slice
-       share one tie net
-     - ``top_open``
+   * - hand-off constraints
+     - port delays resolved at SS; optimistic for input hold and output
+       setup at TT and FF
+     - hand-off
    * - SRAM views
      - typical only, 10% derate, so SRAM timing and power are estimates
      - ``cmm_slice``
+   * - PHY views
+     - written from the datasheet figures, not from a delivered PHY
+     - ``sorell_cmm``
 
-The LVS shorts join two constant-zero outputs of a slice, so they change no
-function, but the two top nets are one net in the layout. The ``VSS`` drop
-peak and the routing shorts sit in the spine's edge rows, next to the slice
-edges. All of
-these stand in ``signoff/pending`` with their causes.
+Timed flat across both levels, the chip sees the hold figure above at the
+slice inputs. Both items stand in ``signoff/pending`` with
+their causes.

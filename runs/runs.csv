@@ -29,3 +29,5 @@ top_cts_free_root,sorell_cmm,views of the LVT slice,4_cts,,,-71.2,,not routed,,t
 top_cts_margin_35,sorell_cmm,views of the LVT slice,4_cts,,,-40.0,,not routed,,top_clock_closure.rst
 top_route_2,sorell_cmm,views of the LVT slice,6_final,-10.0,-10.0,-19.1,,routing fails (patches dropped),,top_hold.rst
 top_route_3,sorell_cmm,views of the LVT slice,6_final,-11.2,,-13.8,,see sign-off,161734,top_hold.rst
+top_eco_1,sorell_cmm,views of the LVT slice,6_final,15.8,0.0,-4.6,,0,161737,top_hold.rst
+top_eco_2,sorell_cmm,views of the LVT slice,6_final,15.1,0.0,7.3,,0,161746,top_hold.rst

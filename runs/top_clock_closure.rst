@@ -121,6 +121,16 @@ levels. Three changes were made to approach it:
      - 959.1 to 1,161.0 ps
      - 1,033.0 to 1,112.6 ps
      - 974.8 ps
+   * - slice c3d65cc, top 66ca131 (finish-stage ECO)
+     - 220.0 ps
+     - 957.8 to 1,177.8 ps
+     - 1,032.1 to 1,111.2 ps
+     - 973.4 ps
+
+The top's finish-stage ECO of 66ca131 put a buffer on the clock of
+``u_distrib.g_map[4].chain_valid[1]``, whose clock slew was 67.2 ps at TT,
+and that register is now the latest of all, at 1,177.8 ps; the skew grew
+from 201.9 to 220.0 ps.
 
 The shorter slice tree did not shorten the chip's insertion. The top's own
 registers came out at about 1,070 ps on the new placement, one leaf buffer

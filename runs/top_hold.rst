@@ -135,3 +135,33 @@ The finish stage's own figures are from its report files
 Routing the whole top again took 61 of the stage's 64 minutes. On the second
 run, routing moved the repaired endpoints by up to 3 ps, which the 10 ps
 margin covers.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the final netlists (slice c3d65cc, top 66ca131) with
+the sign-off runs' SPEF::
+
+   mode   corner  setup WNS    setup TNS   hold WNS     hold TNS
+   func   SS            2.4          0.0        7.9          0.0
+   func   FF          226.8          0.0       -8.3        -64.0
+   func   TT          157.3          0.0        8.8          0.0
+
+The ten hold misses at FF run from top registers into the slice's input
+registers, the worst ``map_data[258]`` into
+``u_slice4/u_mapbuf.event_id[2]`` (-8.3 ps). The top's sign-off reads the
+same path at the slice pin ``u_slice4/map_data[2]`` with +7.3 ps, its
+worst hold, 15.6 ps better. The likely cause, not yet shown path by path:
+flat timing derates the slice's internal clock path early and late as every
+other clock path, while the slice's Liberty view carries that insertion
+without derate.
+
+Not done
+--------
+
+* The flat hold misses stay open in the pending list. The likely fix is a
+  larger hold margin at the slice input pins in the top's finish stage,
+  equal to the derate on the slice's internal clock insertion; it was not
+  tried, since each finish run routes the whole top again (about an hour).
+* The incremental detailed route on the routed top was not made to
+  converge. Its markers on an unchanged layout were not traced to a cause.
