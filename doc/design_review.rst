@@ -129,3 +129,51 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
        its last data word.
      - Bench ``order`` (threshold and path-table writes around a
        candidate).
+
+Release results
+---------------
+
+The tests and runs of the last column were run on the release build of
+commit f1ed643 (run record *Release build*), whose databases are identical
+to those of the working builds (slice c3d65cc, top 66ca131); the own checks
+named below ran on the working builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - id
+     - result
+   * - R1, R3, S2, S3
+     - Bench runs ``reset``, ``packets``, ``order`` and ``workload`` pass
+       in both sign-off runs (``bench``, 13 of 13 items at the top); the
+       four-state run passes.
+   * - R2
+     - Slice sign-off passes, gating checks included (setup +23.5 ps at
+       SS); bench ``workload`` and ``reset`` pass.
+   * - R4
+     - ``make scan-shift`` passes at both levels: 27 chains, 21,107 scan
+       flops, none off a chain.
+   * - R5
+     - ``make idle-power``: idle is 6.6% of full load for the chip, 5.4%
+       for the slice, against 15%.
+   * - R6
+     - Sign-off ``ir`` passes at both levels (slice 0.42% and 0.41%, top
+       1.24%, 1.21% and 0.63% on ``VDD_PHY``); ``make ir-sum`` passes
+       (1.66%, 1.63%, 0.63% against 2.5%).
+   * - R7
+     - Slice outline 18,543 um2 against 18,545 um2 (sign-off ``goals``);
+       placement and routing checks pass.
+   * - R8
+     - Top sign-off hold passes at FF (+7.3 ps, worst endpoint a slice
+       pin); in flat timing no PHY pin is among the hold misses, which are
+       the ten top-to-slice paths listed in the pending list.
+   * - R9
+     - Sign-off ``exceptions`` and ``structure`` pass at both levels.
+   * - R10
+     - Reference model self-check and ``make bench-window2`` pass in CI;
+       bench ``edges`` passes in both sign-off runs.
+   * - S1
+     - Top sign-off at SS: result ports +82.4 ps setup, +230.8 ps hold;
+       +99.2 ps hold at FF.
+

@@ -402,19 +402,19 @@ window (2076.3 to 2565.6 ns), at TT (run idle-power).
      - first clock gates
      - top logic
    * - ``cmm_slice``
-     - 5.179
-     - 0.240
-     - 4.6%
-     - 80.0%
-     - 0.5%
+     - 5.256
+     - 0.285
+     - 5.4%
+     - 83.5%
+     - 0.4%
      - n/a
    * - chip (``sorell_cmm`` with its slices)
-     - 57.919
-     - 3.380
-     - 5.8%
-     - 87.3%
-     - 0.8%
-     - 0.6%
+     - 59.821
+     - 3.968
+     - 6.6%
+     - 89.2%
+     - 0.7%
+     - 0.7%
 
 The shares are of the idle standard-cell power. They come from a walk of the
 clock network from the ``clk`` pin through buffers, inverters and clock gates,
@@ -423,8 +423,8 @@ Free-running cells are the tree cells and registers that no gate precedes.
 The first gates are those that the free-running branches drive: in every
 slice the root gate and its two boundary data gates, and at the top its 55
 gates. Top logic is every top-level cell off the tree, gated registers
-included. The rest of the chip's idle power is slice logic (10.9%, about
-half of it leakage) and the gated trees (0.3%). SRAM and PHY power are not
+included. The rest of the chip's idle power is slice logic (8.7%) and the
+gated trees (0.6%). SRAM and PHY power are not
 part of the figure.
 
 Most of the idle power is the clock that never stops: the slice free-running

@@ -208,3 +208,11 @@ in one run, workload and power sessions together::
 
 The chip's ratio rose from 5.8% to 6.6%, with the longer top tree and its
 split leaves on the free-running registers.
+
+The top of 66ca131, with the finish-stage ECO, gave in the same way
+(own-checks on slice c3d65cc and top 66ca131)::
+
+   sorell_cmm at TT: idle 3.968 mW, full load 59.821 mW
+   sorell_cmm: idle standard-cell power is 6.6% of full load (limit 15.0%)
+   sorell_cmm: of the idle power, free-running branches 89.2%, first clock gates 0.7%, top logic 0.7%
+   IDLE POWER PASS

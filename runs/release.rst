@@ -1,0 +1,87 @@
+Release build
+=============
+
+The release build ran in a clean clone of the repository with an empty
+``build/``, in a shell with only ``PATH`` and an empty ``HOME`` set, at four
+flow threads. Its last commit is f1ed643; the flow files of every stage are
+those of 66ca131, and every stage stamp of the build matches f1ed643's
+files.
+
+Commands and times
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - when
+     - command
+     - outcome
+   * - 10:35 to 11:54
+     - ``git clone``, then
+       ``make THREADS=4 cmm_slice-final cmm_slice-views sorell_cmm-route``
+       at 99f508f
+     - slice to views in 32 minutes; the top's routing run was stopped at
+       11:54 by a process kill aimed at another run
+   * - 11:56 to 13:18
+     - the same ``make`` again
+     - rebuilt the top from synthesis (the fault of runs/make_chain.rst,
+       fixed in 66ca131), then routed it in 69 minutes
+   * - 13:19
+     - ``git pull`` to 66ca131, then ``make THREADS=4 SIGNOFF_JOBS=6 release``
+     - only the top's finish stage ran (13:19 to 14:20); then the slice's
+       sign-off
+   * - 14:31 to 14:45
+     - the shell of ``signoff-runs`` was held between the slice's and the
+       top's sign-off while ``git pull`` brought f1ed643 (pending list
+       without the rows that the top no longer fails, and the top's recorded
+       figures)
+     - the top's sign-off then ran on f1ed643
+   * - 14:45 to 15:30
+     - ``signoff run signoff/sorell_cmm.toml --release -j 6``
+     - ``SIGNOFF PASS``, 30 checks, with the release bars
+
+The slice's release run::
+
+   SIGNOFF PASS cmm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The top's release run::
+
+   SIGNOFF PASS sorell_cmm: 30 passed; not applicable: lock, frozen, antenna, faults
+
+Reproduction
+------------
+
+The clean build repeated the working build bit for bit where it was
+compared (MD5):
+
+* the slice's three Liberty views;
+* the top's ``4_cts.odb`` and ``5_route.odb`` (99f508f's files);
+* the top's ``6_final.odb`` and ``6_final.v`` (66ca131's files).
+
+The GDS and SPEF files differ only where they carry the date they were
+written.
+
+Own checks
+----------
+
+``make release`` runs the project's own checks after the sign-off runs.
+They ran on databases identical to the working build's, where they gave
+(own-checks on slice c3d65cc and top 66ca131): flat timing FAIL (hold
+-8.3 ps at FF), skew FAIL (220.0 ps), SLVT share, IR sum and idle power
+PASS, and scan shift and the four-state run PASS.
+The release run's own model, bench, four-state, scan-shift and own-check
+steps had passed the model step and were still running when this record
+was written; the checks above failing, ``make release`` will end with an
+error status although both sign-off runs pass.
+
+Hand-off
+--------
+
+``make handoff`` in the release clone (15:28 to 15:33, two threads) wrote
+``build/handoff`` and its manifest, committed as
+``runs/handoff_manifest.csv`` (a generated file, written by
+``scripts/handoff/manifest.py``). Its SDC and GDS checks passed before the
+manifest was written. The release run's figures equal the working build's
+(``record`` check: 20 of 20 within 2% of ``runs/signoff.csv``; setup
++15.1 ps and hold +7.3 ps at the top).

@@ -11,14 +11,12 @@ the receive PHY. The top (`sorell_cmm`) holds the PHY interface, the
 distributor, the configuration decoder and the result merger, and returns one
 96-bit result per cycle, 13 cycles after the candidate leaves the PHY.
 
-**Status: both levels pass the sign-off command.** The slice ends
-`SIGNOFF PASS` (28 checks). The top's sign-off on the build of 66ca131
-passed every check; it failed only on three pending rows for setup, hold and
-clock slew that no longer failed and were then removed (run
-`build/signoff/sorell_cmm`). The release run, `make release` in a clean clone,
-is recorded in `runs/release.rst`. Two own checks across both levels still
-fail and stand in `signoff/pending`: skew across levels and flat-timing hold
-(see Open). RTL freeze is declared (see Freeze).
+**Status: both levels are signed off.** The release build of commit f1ed643,
+`make release` in a clean clone with an empty `build/`, ended
+`SIGNOFF PASS` with the release bars at both levels: the slice with 28
+checks, the top with 30 (runs/release.rst). Two of the project's own checks
+across both levels still fail and stand in `signoff/pending`: skew across
+levels and flat-timing hold (see Open). RTL freeze is declared (see Freeze).
 
 ![routed top level](doc/images/sorell_cmm_routed.png)
 
@@ -48,13 +46,13 @@ slice views and the top's routed database bit for bit.
 | top layout, DRC, LVS | clean | DRC, LVS and routing pass; no short, no router marker | same |
 | top electrical and clocks | limits of the sign-off configuration; clock slew 60 ps at TT | pass at every corner; clock slew at most 27.9 ps at TT | same |
 | static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | slice 0.42% VDD, 0.41% VSS; top 1.24% VDD, 1.21% VSS, 0.63% `VDD_PHY`; summed 1.66%, 1.63% and 0.63%, pass | both sign-off runs (ir); `make ir-sum` |
-| top sign-off | SIGNOFF PASS | every check passed; the run failed only on the three stale pending rows, since removed | 66ca131, top sign-off run |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks, release bars) | f1ed643, release run; the working run of 66ca131 failed only on three stale pending rows, since removed |
 | SLVT share | at most 35% of cells | 5.4% flat (slice 5.8%, top 1.1%) | `make vt-share` on both final builds |
 | scan chains | at most about 1,200 flops, balanced within 10% per level | slice 741, 742, 742; top 1,102, 1,102, 1,103; all 27 chains shift through at the top (pass at both levels) | `make scan-shift` on both final builds |
 | skew across levels | 30 ps at SS | not met: 220.0 ps over both levels (top registers 958 to 1,178 ps, slice registers 46.5 ps alone); runs/top_clock_closure.rst | `make skew` on both final builds |
-| idle power | at most 15% of full load | IDLE_FIGURE | `make idle-power` on both final builds |
+| idle power | at most 15% of full load | 6.6% for the chip (3.968 mW against 59.821 mW at TT), slice 5.4%; 89.2% of the chip's idle power is the free-running branches | `make idle-power` on both final builds |
 | flat timing, both levels | 0 ps or more | setup +2.4 ps (func, SS); not met: hold -8.3 ps at FF on 10 top-to-slice paths (total -64.0 ps); every driver annotated | `make flat-timing` on both final builds |
-| release | `signoff run --release` passes at both levels from a clean clone | RELEASE_FIGURE | runs/release.rst |
+| release | `signoff run --release` passes at both levels from a clean clone | **SIGNOFF PASS** at both levels with the release bars (slice 28 checks, top 30) | f1ed643, `make release` in a clean clone (runs/release.rst) |
 
 ## Layout
 
