@@ -91,11 +91,13 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CHECKS := $(BUILD)/handoff_checks
 HANDOFF_LEVELS := cmm_slice sorell_cmm
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
 PHY_FILES := cmm_rx_phy.lef cmm_rx_phy_ss.lib cmm_rx_phy_tt.lib cmm_rx_phy_ff.lib cmm_rx_phy.v cmm_rx_phy_model.sv cmm_phy_feed_pkg.sv
 HANDOFF_FILES := README $(PHY_FILES) $(foreach level,$(HANDOFF_LEVELS), \
-  $(level).gds $(level).lef $(level).v $(level)_pg.v $(level)_func.sdc $(level)_shift.sdc \
+  $(level).gds $(level).lef $(level).v $(level)_pg.v \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner).sdc)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef))
-HANDOFF_PASSES := $(HANDOFF_CHECKS)/gds.log $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_CHECKS)/$(level)_func.log $(HANDOFF_CHECKS)/$(level)_shift.log)
+HANDOFF_PASSES := $(HANDOFF_CHECKS)/gds.log $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(level)_$(mode)_$(corner).log)))
 HANDOFF_RUN = env LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) $(OPENROAD)
 SDC_SCRIPTS := scripts/handoff/sdc.tcl scripts/handoff/slacks.tcl
 
@@ -145,20 +147,24 @@ $(HANDOFF)/%_ss.spef $(HANDOFF)/%_tt.spef $(HANDOFF)/%_ff.spef: build/%/6_final.
 	for corner in $(HANDOFF_CORNERS); do cp build/$*/6_final.spef $(HANDOFF)/$*_$$corner.spef; done
 
 # CONSTRAINTS
-# Each mode is written at SS from the final database and read back on the
-# hand-off netlist, where it must time the design as the project SDC does.
-$(HANDOFF)/cmm_slice_%.sdc: constraints/cmm_slice_%.sdc build/cmm_slice/6_final.gds $(SDC_SCRIPTS)
+# Each mode is written at each corner from the final database, since the port
+# delays follow the clock arrivals there, and read back on the hand-off
+# netlist at that corner, where it must time the design as the project SDC
+# does. The stem is MODE_CORNER.
+sdc_mode = $(word 1,$(subst _, ,$(1)))
+sdc_corner = $(word 2,$(subst _, ,$(1)))
+$(HANDOFF)/cmm_slice_%.sdc: constraints/cmm_slice_func.sdc constraints/cmm_slice_shift.sdc build/cmm_slice/6_final.gds $(SDC_SCRIPTS)
 	mkdir -p $(@D) $(HANDOFF_CHECKS)
-	$(RUN) $(HANDOFF_CHECKS)/cmm_slice_$*_write.log env MODE=$* SDC_OUT=$@ SLACKS=$(HANDOFF_CHECKS)/cmm_slice_$*.slack $(call HANDOFF_RUN,cmm_slice) scripts/handoff/sdc.tcl
-$(HANDOFF)/sorell_cmm_%.sdc: constraints/sorell_cmm_%.sdc build/sorell_cmm/6_final.gds $(SDC_SCRIPTS)
+	$(RUN) $(HANDOFF_CHECKS)/cmm_slice_$*_write.log env MODE=$(call sdc_mode,$*) CORNER=$(call sdc_corner,$*) SDC_OUT=$@ SLACKS=$(HANDOFF_CHECKS)/cmm_slice_$*.slack $(call HANDOFF_RUN,cmm_slice) scripts/handoff/sdc.tcl
+$(HANDOFF)/sorell_cmm_%.sdc: constraints/sorell_cmm_func.sdc constraints/sorell_cmm_shift.sdc build/sorell_cmm/6_final.gds $(SDC_SCRIPTS)
 	mkdir -p $(@D) $(HANDOFF_CHECKS)
-	$(RUN) $(HANDOFF_CHECKS)/sorell_cmm_$*_write.log env MODE=$* SDC_OUT=$@ SLACKS=$(HANDOFF_CHECKS)/sorell_cmm_$*.slack $(call HANDOFF_RUN,sorell_cmm) scripts/handoff/sdc.tcl
+	$(RUN) $(HANDOFF_CHECKS)/sorell_cmm_$*_write.log env MODE=$(call sdc_mode,$*) CORNER=$(call sdc_corner,$*) SDC_OUT=$@ SLACKS=$(HANDOFF_CHECKS)/sorell_cmm_$*.slack $(call HANDOFF_RUN,sorell_cmm) scripts/handoff/sdc.tcl
 
-$(HANDOFF_CHECKS)/cmm_slice_%.log: $(HANDOFF)/cmm_slice_%.sdc $(HANDOFF)/cmm_slice.v scripts/handoff/sdc_check.tcl
-	$(RUN) $@.tmp env SDC=$< SLACKS=$(HANDOFF_CHECKS)/cmm_slice_$*.slack NETLIST=$(HANDOFF)/cmm_slice.v SPEF=$(HANDOFF)/cmm_slice_ss.spef $(call HANDOFF_RUN,cmm_slice) scripts/handoff/sdc_check.tcl
+$(HANDOFF_CHECKS)/cmm_slice_%.log: $(HANDOFF)/cmm_slice_%.sdc $(HANDOFF)/cmm_slice.v $(HANDOFF)/cmm_slice_ss.spef scripts/handoff/sdc_check.tcl
+	$(RUN) $@.tmp env SDC=$< CORNER=$(call sdc_corner,$*) SLACKS=$(HANDOFF_CHECKS)/cmm_slice_$*.slack NETLIST=$(HANDOFF)/cmm_slice.v SPEF=$(HANDOFF)/cmm_slice_$(call sdc_corner,$*).spef $(call HANDOFF_RUN,cmm_slice) scripts/handoff/sdc_check.tcl
 	mv $@.tmp $@
-$(HANDOFF_CHECKS)/sorell_cmm_%.log: $(HANDOFF)/sorell_cmm_%.sdc $(HANDOFF)/sorell_cmm.v scripts/handoff/sdc_check.tcl
-	$(RUN) $@.tmp env SDC=$< SLACKS=$(HANDOFF_CHECKS)/sorell_cmm_$*.slack NETLIST=$(HANDOFF)/sorell_cmm.v SPEF=$(HANDOFF)/sorell_cmm_ss.spef $(call HANDOFF_RUN,sorell_cmm) scripts/handoff/sdc_check.tcl
+$(HANDOFF_CHECKS)/sorell_cmm_%.log: $(HANDOFF)/sorell_cmm_%.sdc $(HANDOFF)/sorell_cmm.v $(HANDOFF)/sorell_cmm_ss.spef scripts/handoff/sdc_check.tcl
+	$(RUN) $@.tmp env SDC=$< CORNER=$(call sdc_corner,$*) SLACKS=$(HANDOFF_CHECKS)/sorell_cmm_$*.slack NETLIST=$(HANDOFF)/sorell_cmm.v SPEF=$(HANDOFF)/sorell_cmm_$(call sdc_corner,$*).spef $(call HANDOFF_RUN,sorell_cmm) scripts/handoff/sdc_check.tcl
 	mv $@.tmp $@
 
 # RECEIVE PHY

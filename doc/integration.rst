@@ -67,8 +67,10 @@ the same slacks as the project constraints.
        cell and its supply pins (LVS)
    * - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - extracted parasitics
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - constraints of both modes with the port delays resolved at SS
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - constraints of each mode (``func``, ``shift``) at each corner (``ss``,
+       ``tt``, ``ff``), with the port delays resolved at that corner's clock
+       arrivals
    * - ``cmm_rx_phy.lef``, ``cmm_rx_phy_*.lib``, ``cmm_rx_phy.v``,
        ``cmm_rx_phy_model.sv``, ``cmm_phy_feed_pkg.sv``
      - the PHY views we wrote from the datasheet figures, a port-only stub,
@@ -81,9 +83,13 @@ Points that integration must know:
   hold the same extraction under each corner's name.
 * The project constraints place port delays relative to the mean clock
   arrival at the registers. The hand-off SDC carries those delays as plain
-  numbers, resolved with the SS arrivals of the final layout. They are exact
-  at SS only. The tree is faster at TT and FF, where the same numbers make
-  input hold and output setup optimistic.
+  numbers, resolved with the clock arrivals of the final layout, so there is
+  one file for each mode and corner, and each is exact at its own corner
+  only. Read at FF, the file for SS made the slice's input hold 153 ps
+  optimistic (``make handoff`` check, slice c3d65cc).
+* The Liberty views' setup and hold checks at the inputs carry the
+  constraints' on-chip variation derates; their arcs from the clock to the
+  outputs do not, and take the reader's own derate.
 * The ``cmm_rx_phy`` cell in the top GDS is an empty frame, and the PHY layout
   must be merged in its place. The SRAM cells in the slice are empty too,
   because the kit has no layout for them.

@@ -2,9 +2,12 @@ source flow/common.tcl
 source scripts/handoff/slacks.tcl
 set mode $::env(MODE)
 set written $::env(SDC_OUT)
+# One file a corner: the port delays follow the clock arrivals, which differ
+# by corner.
+set corner [dict get {ss slow tt typical ff fast} $::env(CORNER)]
 
-# FINAL LAYOUT AT SS
-read_libraries slow
+# FINAL LAYOUT AT THE CORNER
+read_libraries $corner
 read_db $out/6_final.odb
 read_spef $out/6_final.spef
 set ::clock_tree_built 1
@@ -25,10 +28,10 @@ foreach {key pin} [array get ::clock_arrival::chosen] {
   set vertex [lindex [$pin vertices] 0]
   foreach side {min max} {
     set times [::clock_arrival::edges $vertex rise $side]
-    if {![dict exists $times [list $clock slow rise]]} {
-      error "no rising arrival of $clock at $label"
+    if {![dict exists $times [list $clock $corner rise]]} {
+      error "no rising arrival of $clock at $label at $corner"
     }
-    dict set arrivals $label $side [sta::time_sta_ui [dict get $times [list $clock slow rise]]]
+    dict set arrivals $label $side [sta::time_sta_ui [dict get $times [list $clock $corner rise]]]
   }
 }
 
@@ -53,7 +56,7 @@ proc round_numbers {line} {
 }
 
 set sources [join [dict get $sdc_files $mode] ", "]
-set result [list "# Written by scripts/handoff/sdc.tcl from $out/6_final.odb and $sources, with the port delays resolved at the SS clock arrivals"]
+set result [list "# Written by scripts/handoff/sdc.tcl from $out/6_final.odb and $sources, with the port delays resolved at the clock arrivals of corner [string toupper $::env(CORNER)]"]
 foreach line $lines {
   if {[string match "# Created by write_sdc" $line] || [regexp {^# \w{3} \w{3} } $line]} continue
   if {[string match "####*" $line] && [string match "####*" [lindex $result end]]} continue

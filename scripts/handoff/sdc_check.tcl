@@ -2,9 +2,9 @@ source flow/common.tcl
 source scripts/handoff/slacks.tcl
 set written $::env(SDC)
 
-# NETLIST AT SS
+# NETLIST AT THE SDC'S CORNER
 read_lefs
-read_libraries slow
+read_libraries [dict get {ss slow tt typical ff fast} $::env(CORNER)]
 read_verilog $::env(NETLIST)
 link_design $design
 read_spef $::env(SPEF)
