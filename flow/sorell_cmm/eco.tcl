@@ -158,6 +158,13 @@ if {$finish(eco_repair) && ($setup_slack < $finish(eco_setup_margin) || $hold_sl
   puts [format "eco: %d cells swapped for faster flavours; setup slack %.1f ps, hold slack %.1f ps" $swaps $setup_slack $hold_slack]
 
   # HOLD
+  # After replace_cell alone, hold repair stops on an inconsistent parasitics
+  # state (EST-0104); the estimates and the extracted parasitics are read
+  # again first, as at the start.
+  estimate_parasitics -placement
+  foreach corner $cts(corners) {
+    read_spef -corner $corner $out/eco.spef
+  }
   with_test_enable_free {
     repair_timing -hold -hold_margin $finish(eco_hold_margin)
   }
