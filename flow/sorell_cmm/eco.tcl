@@ -166,7 +166,7 @@ if {$finish(eco_repair) && ($setup_slack < $finish(eco_setup_margin) || $hold_sl
     read_spef -corner $corner $out/eco.spef
   }
   with_test_enable_free {
-    repair_timing -hold -hold_margin $finish(eco_hold_margin)
+    repair_timing -hold -hold_margin $finish(eco_hold_margin) -setup_margin $finish(eco_setup_margin)
   }
   # Hold repair can leave a few endpoints: each gets delay cells ahead of it.
   set hold_cell [lindex [get_lib_cells */[kit_cell $finish(eco_hold_cell) RVT]] 0]

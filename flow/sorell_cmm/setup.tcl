@@ -135,8 +135,12 @@ set finish(fill_cells) {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp
 set finish(block_gds) {cmm_slice build/cmm_slice/6_final.gds}
 set finish(black_boxes) {cmm_rx_phy}   ;# the PHY has abstract and timing views only
 set finish(eco_repair) 1
-set finish(eco_setup_margin) 5            ;# ps
-set finish(eco_hold_margin) 10            ;# ps, routing moved repaired endpoints by up to 4 ps
+# The full route after the repair moved the worst setup path by 8.2 ps and a
+# repaired hold endpoint by 11.4 ps (from 11.5 and 10.0 ps, commit e4e473e),
+# since the repair sees its new nets with placement estimates; the margins
+# cover that.
+set finish(eco_setup_margin) 15           ;# ps
+set finish(eco_hold_margin) 20            ;# ps
 set finish(eco_hold_cell) BUFx2           ;# about 11 ps at FF
 set finish(eco_clock_slew) 55             ;# ps at TT, 5 ps inside the clock slew limit
 set finish(eco_route_attempts) 3
