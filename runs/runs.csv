@@ -31,3 +31,5 @@ top_route_2,sorell_cmm,views of the LVT slice,6_final,-10.0,-10.0,-19.1,,routing
 top_route_3,sorell_cmm,views of the LVT slice,6_final,-11.2,,-13.8,,see sign-off,161734,top_hold.rst
 top_eco_1,sorell_cmm,views of the LVT slice,6_final,15.8,0.0,-4.6,,0,161737,top_hold.rst
 top_eco_2,sorell_cmm,views of the LVT slice,6_final,15.1,0.0,7.3,,0,161746,top_hold.rst
+top_eco_3,sorell_cmm,derated views of the LVT slice,6_final,3.3,0.0,-1.4,,0,161803,top_hold.rst
+top_eco_4,sorell_cmm,derated views of the LVT slice,6_final,18.9,0.0,11.0,,0,161826,top_hold.rst

@@ -165,3 +165,58 @@ Not done
   tried, since each finish run routes the whole top again (about an hour).
 * The incremental detailed route on the routed top was not made to
   converge. Its markers on an unchanged layout were not traced to a cause.
+
+Third ECO: the top on slice views with derated checks
+-----------------------------------------------------
+
+The flat-timing hold misses above were traced to the slice views, whose
+input checks lacked the on-chip variation derates (record *Slice views
+without on-chip variation derates*). With the views written again, the top
+was rebuilt from synthesis at eight threads (commit 82288d9 and later). The
+finish stage then met two problems of its own:
+
+* After the setup swaps, with no clock buffer inserted ahead of them (no
+  register clock pin was over 55 ps this time), ``repair_timing -hold``
+  stopped on EST-0104, an inconsistent parasitics state. The stage now reads
+  the estimates and the extracted parasitics again before hold repair
+  (commit e4e473e); a scratch session on the same database repaired hold
+  from -16.9 to +10.0 ps that way.
+* The full route after the repair moved slack further than before. From the
+  stage's own reports::
+
+     e4e473e  before the route:  setup +11.5 ps, hold +10.0 ps
+     e4e473e  after the route:   setup  +3.3 ps, hold  -1.4 ps (3 endpoints)
+
+  The worst hold endpoint was ``u_cfg.g_status[0].request[6]`` from
+  ``channel_data[542]``. Before the ECO it had +6.2 ps without any buffer;
+  the repair put ``hold11263`` at the register's output, and once routed,
+  that buffer drove the long wire faster than the register had: the data
+  arrived 5.2 ps earlier than before the ECO instead of later. The repair
+  judges its new nets with placement estimates, so the margins now cover
+  the move seen here: 15 ps of setup and 20 ps of hold, and hold repair
+  keeps the setup margin (commit 5b4b609).
+
+.. list-table:: Finish stage of the top on the derated views, worst slack at SS (setup) and FF (hold), from the stage's reports
+   :header-rows: 1
+
+   * - run
+     - repair
+     - before the route
+     - after the route and extraction
+   * - ``top_eco_3`` (commit e4e473e)
+     - one cell swap (``_9546_`` to LVT); hold buffers to 10 ps; 141 cells
+       new, moved or changed
+     - setup +11.5 ps, hold +10.0 ps
+     - setup +3.3 ps, hold -1.4 ps on 3 endpoints
+   * - ``top_eco_4`` (commit 5b4b609, final)
+     - two cell swaps (``_9546_``, ``_9548_`` to LVT); hold buffers to 20 ps
+       with 15 ps of setup kept; 458 cells new, moved or changed
+     - setup +23.3 ps, hold +20.0 ps
+     - setup +18.9 ps, hold +11.0 ps
+
+Before the repair, on extraction of the routed database, the top read setup
+-4.2 ps and hold -16.9 ps: the derated views show the slice input checks
+that flat timing had shown. The route again moved the worst hold endpoint by
+9 ps (``channel_data[571]`` into ``u_cfg.g_status[0].request[17]``), inside
+the margin. Both builds ran at eight threads; the release clone built the
+same commits to the same ``6_final.odb`` (MD5 5e52870f0f32 for 5b4b609).
