@@ -133,10 +133,11 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
 Release results
 ---------------
 
-The tests and runs of the last column were run on the release build of
-commit f1ed643 (run record *Release build*), whose databases are identical
-to those of the working builds (slice c3d65cc, top 66ca131); the own checks
-named below ran on the working builds.
+The tests and runs below were run on the working builds (slice c3d65cc with
+its views of 82288d9, top 5b4b609) and their sign-off runs; a clean clone
+built the same databases (run record *Release build*). Figures of the top
+that changed with its rebuild on the derated slice views are given for
+5b4b609.
 
 .. list-table::
    :header-rows: 1
@@ -165,15 +166,16 @@ named below ran on the working builds.
      - Slice outline 18,543 um2 against 18,545 um2 (sign-off ``goals``);
        placement and routing checks pass.
    * - R8
-     - Top sign-off hold passes at FF (+7.3 ps, worst endpoint a slice
-       pin); in flat timing no PHY pin is among the hold misses, which are
-       the ten top-to-slice paths listed in the pending list.
+     - Top sign-off hold passes at FF (+10.3 ps); flat timing across both
+       levels passes hold at every corner (+11.0 ps at FF) and setup
+       (+6.4 ps at SS), so no PHY pin misses either.
    * - R9
      - Sign-off ``exceptions`` and ``structure`` pass at both levels.
    * - R10
      - Reference model self-check and ``make bench-window2`` pass in CI;
        bench ``edges`` passes in both sign-off runs.
    * - S1
-     - Top sign-off at SS: result ports +82.4 ps setup, +230.8 ps hold;
-       +99.2 ps hold at FF.
+     - Top at SS, from the hand-off SDC check of 5b4b609 (the same slacks
+       as the project constraints): outputs +30.1 ps setup, +245.8 ps
+       hold; +123.5 ps hold at FF.
 

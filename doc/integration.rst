@@ -7,12 +7,11 @@ in ASAP7. It holds the eight matcher slices as hardened instances
 ``u_phy``. Port behaviour is given in *Sorell-CMM interface*, and the
 floorplan, clocking and power plan in *Sorell-CMM design specification*.
 
-Both levels pass the sign-off command: the slice with ``SIGNOFF PASS``, and
-the top with every check passed (its run failed only on three pending rows
-that no longer failed and were then removed). Two checks of our own across
-both levels do not pass; they are listed under Known limits. Every figure
-here comes from the builds of commit c3d65cc (slice) and 66ca131 (top) and
-names the run that gave it. The runs are:
+Both levels pass the sign-off command with ``SIGNOFF PASS``. One check of
+our own across both levels, skew, does not pass; it is listed under Known
+limits. Every figure here comes from the builds of commit c3d65cc (slice,
+with its views of 82288d9) and 5b4b609 (top) and names the run that gave it,
+except the idle-power figures where marked. The runs are:
 
 .. list-table::
    :header-rows: 1
@@ -183,17 +182,17 @@ chip delivers no separate clock to the PHY.
      - shortest tree path
      - longest tree path
    * - SS
-     - 973.4
-     - 574.8
-     - 1,089.4
+     - 893.9
+     - 530.4
+     - 1,048.4
    * - TT
-     - 701.9
-     - 425.0
-     - 807.4
+     - 642.1
+     - 394.7
+     - 781.4
    * - FF
-     - 544.1
-     - 335.9
-     - 641.8
+     - 495.9
+     - 450.0
+     - 625.0
 
 The mean is taken over the 3,310 top registers, with the slices as their
 Liberty views, and it is the arrival that the constraints reference. It comes
@@ -202,8 +201,9 @@ from the clocks check of run ``sorell_cmm`` (figures
 are the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
 ``clk`` pin in the hand-off Liberty of each corner. Timed flat across both
 levels at SS with late arrivals (own-checks, skew), the top registers arrive
-between 957.8 and 1,177.8 ps (mean 1,034.3 ps), the slice registers between
-1,032.1 and 1,111.2 ps, and the PHY clock pin at 1,042.6 ps.
+between 883.5 and 1,133.4 ps (mean 950.8 ps), the slice registers between
+983.4 and 1,038.9 ps, and the PHY clock pin at 945.8 ps. The FF row's
+shortest path, longer than TT's, is as the FF view gives it.
 
 Port budgets
 ------------
@@ -224,23 +224,23 @@ of the top place them, and sign-off times them that way.
    * - ``rst_n``
      - input delay 470 ps max, 0 ps min
      - 443 ps (941 - 28 - 470)
-     - 1,503.6 ps max, 913.2 ps min
-     - setup -678.1 ps, hold 747.6 ps
+     - 1,420.1 ps max, 837.7 ps min
+     - setup -585.5 ps, hold 744.4 ps
    * - ``result_valid``, ``result_data``
      - output delay 420 ps max, 0 ps min
      - 493 ps (941 - 28 - 420)
-     - -613.6 ps max, -913.2 ps min
-     - ``clk`` to ``result_valid`` 1,281 to 1,283 ps, to ``result_data``
-       1,195 to 1,340 ps
+     - -530.1 ps max, -837.7 ps min
+     - ``clk`` to ``result_valid`` 1,210 ps, to ``result_data``
+       1,142 to 1,312 ps
    * - ``scan_in``
      - hold only (setup not checked in ``func``)
      - none
-     - 1,503.6 ps max, 913.2 ps min
+     - 1,420.1 ps max, 837.7 ps min
      - hold only
    * - ``scan_out``
      - hold only (setup not checked in ``func``)
      - none
-     - -613.6 ps max, -913.2 ps min
+     - -530.1 ps max, -837.7 ps min
      - from the falling ``clk`` edge
    * - ``scan_en``
      - held at 0
@@ -248,19 +248,19 @@ of the top place them, and sign-off times them that way.
      - case analysis 0
      - no arc
 
-The Liberty figures are at 5.76 fF, the load index next above the 5 fF that
-the constraints put on the outputs, and they carry no on-chip variation
-derate. At SS the port slacks of the hand-off SDC check, which agree with
-run ``sorell_cmm``, are:
+The Liberty arcs are read at the 5 fF that the constraints put on the
+outputs, interpolated in the tables (``result_valid``'s table starts at
+11.52 fF and is extended), and they carry no on-chip variation derate; the
+input checks do carry it. At SS the port slacks of the hand-off SDC check,
+which agree with run ``sorell_cmm``, are:
 
-* inputs (``rst_n``, since ``scan_in`` has no setup check in ``func``): setup
-  +49.8 ps, hold +69.1 ps
-* outputs: setup +82.4 ps (``result_data[68]``), hold +230.8 ps
+* inputs: setup +77.0 ps, hold +58.5 ps
+* outputs: setup +30.1 ps, hold +245.8 ps
 
 The 493 ps of the result ports do not include the block's clock insertion.
 They cover the port register's clock-to-output, the buffers and the wire to
 the east edge, and whatever the port register's clock runs behind the mean.
-Seen from the ``clk`` pin, a result leaves up to 1,340 ps after the edge at SS,
+Seen from the ``clk`` pin, a result leaves up to 1,312 ps after the edge at SS,
 more than one period later. This is correct only if the sorter's capture
 clock arrives with the same insertion as our registers, which the design
 specification assumes (Clocking, Result port registers). A sorter clocked at
@@ -447,21 +447,15 @@ Known limits
    * - item
      - figure
      - run
-   * - flat timing across both levels
-     - hold -8.3 ps at FF in ``func`` and ``shift`` on 10 paths from top
-       registers into slice input registers (total -64.0 ps); setup
-       +2.4 ps. The top's sign-off reads the same paths at the slice pins at
-       +7.3 ps, likely because the slice views carry the slice's clock
-       insertion without on-chip variation derate.
-     - own-checks
    * - clock skew across both levels
-     - 220.0 ps at SS over 21,135 register clock pins, against 30 ps, with
+     - 249.9 ps at SS over 21,135 register clock pins, against 30 ps, with
        46.5 ps inside the slice alone
      - own-checks
-   * - hand-off constraints
-     - port delays resolved at SS; optimistic for input hold and output
-       setup at TT and FF
-     - hand-off
+   * - slice view outputs
+     - flat timing reads the worst setup path (a slice output into the
+       merge clock gate) at +6.4 ps, the top with the slice view at
+       +18.9 ps; the difference was not traced
+     - own-checks, ``sorell_cmm``
    * - SRAM views
      - typical only, 10% derate, so SRAM timing and power are estimates
      - ``cmm_slice``
@@ -469,6 +463,6 @@ Known limits
      - written from the datasheet figures, not from a delivered PHY
      - ``sorell_cmm``
 
-Timed flat across both levels, the chip sees the hold figure above at the
-slice inputs. Both items stand in ``signoff/pending`` with
-their causes.
+Flat timing across both levels passes at every corner in both modes
+(own-checks: setup +6.4 ps at SS, hold +11.0 ps at FF). The skew stands in
+``signoff/pending`` with its cause.

@@ -926,10 +926,12 @@ kind bits of the slice bus word, the result kind bit and bit 0 of set 0's
 event id) are all intended and are listed with their reasons in the sign-off
 configuration. From the freeze on, an RTL change needs a reason from a
 report, a review finding or a failing test, and CI runs coverage on every
-change. The closure passes that followed (slice c3d65cc, top 7078092, then
-the top of 66ca131) changed scripts only: tie cells, the clock trees, the top
-mesh, repeaters and the finish stage, whose timing ECO on the routed top
-closed its setup, hold and clock slew.
+change. The closure passes that followed (slice c3d65cc, top 7078092, the
+top of 66ca131, then the top of 5b4b609) changed scripts only: tie cells, the
+clock trees, the top mesh, repeaters, the finish stage, whose timing ECO on
+the routed top closed its setup, hold and clock slew, and the slice views,
+whose input checks now carry the on-chip variation derates, which closed
+flat timing across both levels.
 
 The slice outline at freeze is the one that 54% utilization gave at
 placement:

@@ -89,3 +89,49 @@ after; setup -134.28 / -137.94 ps before, -118.49 / -122.00 ps after.
 The slice's databases are unchanged; only its views are written again. The
 top is rebuilt on them from synthesis, since every stage of the top reads
 the views.
+
+Result
+------
+
+The top rebuilt on the new views (commit 5b4b609; the finish stage's own
+changes are in the record *Top hold*) and its sign-off, then
+``make flat-timing`` on the final netlists with that run's SPEF:
+
+.. list-table:: Worst slack, the top's sign-off (slice views) against flat timing
+   :header-rows: 1
+
+   * - build
+     - check
+     - top sign-off
+     - flat timing
+   * - slice c3d65cc, top 66ca131, views without derates
+     - hold, FF
+     - +7.3 ps
+     - -8.3 ps (10 endpoints, total -64.0 ps)
+   * -
+     - setup, SS
+     - +15.1 ps
+     - +2.4 ps
+   * - slice c3d65cc, views of 82288d9, top 5b4b609
+     - hold, FF
+     - +10.3 ps
+     - +11.0 ps
+   * -
+     - setup, SS
+     - +18.9 ps
+     - +6.4 ps
+
+From ``build/checks/flat_timing/summary.txt``::
+
+   mode   corner  setup WNS    setup TNS   hold WNS     hold TNS
+   func   SS            6.4          0.0       28.4          0.0
+   func   FF          226.9          0.0       11.0          0.0
+   func   TT          157.5          0.0       18.0          0.0
+   FLAT TIMING PASS
+
+Hold now agrees within 1 ps. Setup does not: on both builds the worst setup
+path is the slice output ``res_valid`` of ``u_slice0`` into the merge clock
+gate, which the top reads 12.5 ps better with the view than flat timing
+does. That path leaves the slice through an arc from ``clk`` to the output,
+which the top derates as a cell; the difference was not traced and stays
+listed as a weakness.
