@@ -156,7 +156,7 @@ that changed with its rebuild on the derated slice views are given for
      - ``make scan-shift`` passes at both levels: 27 chains, 21,107 scan
        flops, none off a chain.
    * - R5
-     - ``make idle-power``: idle is 6.6% of full load for the chip, 5.4%
+     - ``make idle-power``: idle is 6.5% of full load for the chip, 5.4%
        for the slice, against 15%.
    * - R6
      - Sign-off ``ir`` passes at both levels (slice 0.42% and 0.41%, top

@@ -10,8 +10,8 @@ floorplan, clocking and power plan in *Sorell-CMM design specification*.
 Both levels pass the sign-off command with ``SIGNOFF PASS``. One check of
 our own across both levels, skew, does not pass; it is listed under Known
 limits. Every figure here comes from the builds of commit c3d65cc (slice,
-with its views of 82288d9) and 5b4b609 (top) and names the run that gave it,
-except the idle-power figures where marked. The runs are:
+with its views of 82288d9) and 5b4b609 (top) and names the run that gave it.
+The runs are:
 
 .. list-table::
    :header-rows: 1
@@ -415,12 +415,12 @@ window (2076.3 to 2565.6 ns), at TT (run idle-power).
      - 0.4%
      - n/a
    * - chip (``sorell_cmm`` with its slices)
-     - 59.821
-     - 3.968
-     - 6.6%
-     - 89.2%
+     - 60.193
+     - 3.909
+     - 6.5%
+     - 88.9%
      - 0.7%
-     - 0.7%
+     - 0.9%
 
 The shares are of the idle standard-cell power. They come from a walk of the
 clock network from the ``clk`` pin through buffers, inverters and clock gates,
@@ -429,7 +429,7 @@ Free-running cells are the tree cells and registers that no gate precedes.
 The first gates are those that the free-running branches drive: in every
 slice the root gate and its two boundary data gates, and at the top its 55
 gates. Top logic is every top-level cell off the tree, gated registers
-included. The rest of the chip's idle power is slice logic (8.7%) and the
+included. The rest of the chip's idle power is slice logic (8.9%) and the
 gated trees (0.6%). SRAM and PHY power are not
 part of the figure.
 

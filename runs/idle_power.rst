@@ -216,3 +216,11 @@ The top of 66ca131, with the finish-stage ECO, gave in the same way
    sorell_cmm: idle standard-cell power is 6.6% of full load (limit 15.0%)
    sorell_cmm: of the idle power, free-running branches 89.2%, first clock gates 0.7%, top logic 0.7%
    IDLE POWER PASS
+
+The top of 5b4b609, rebuilt on the derated slice views, gave (own-checks on
+slice c3d65cc and top 5b4b609)::
+
+   sorell_cmm at TT: idle 3.909 mW, full load 60.193 mW
+   sorell_cmm: idle standard-cell power is 6.5% of full load (limit 15.0%)
+   sorell_cmm: of the idle power, free-running branches 88.9%, first clock gates 0.7%, top logic 0.9%
+   IDLE POWER PASS

@@ -7,6 +7,51 @@ flow threads. Its last commit is f1ed643; the flow files of every stage are
 those of 66ca131, and every stage stamp of the build matches f1ed643's
 files.
 
+Since then the top was rebuilt on the slice views with derated checks
+(record *Slice views without on-chip variation derates*). A second clean
+clone built that state; its section follows. The rest of this record is
+the release build of f1ed643.
+
+Second clean clone: slice views of 82288d9, top of 5b4b609
+-----------------------------------------------------------
+
+A clean clone with an empty ``build/`` (``/var/cache/sorell_release2``),
+cloned at a3d2add. Stage stamps match the files of 5b4b609 for every stage
+that ran after the pulls below, and the pulls between a3d2add and 5b4b609
+changed only the top's finish stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - when
+     - command
+     - outcome
+   * - 16:05 to 16:45
+     - ``make cmm_slice-final cmm_slice-views THREADS=4`` at a3d2add
+     - slice database, netlist and views with the same MD5 as the working
+       build's (the GDS differs only in its time stamps)
+   * - 16:46
+     - ``make release THREADS=8 SIGNOFF_JOBS=6``; ``git pull`` to e4e473e
+       while the top was being routed
+     - the top's finish stage of e4e473e gave the same ``6_final.odb`` as
+       the working build's, which missed hold at FF by 1.4 ps; the slice's
+       sign-off with the release bars then ended ``SIGNOFF PASS`` (28
+       checks), and the run was stopped before the top's sign-off
+   * - 18:37 to 19:31
+     - ``git pull`` to 5b4b609, ``make sorell_cmm-final THREADS=8``
+     - only the finish stage ran; ``6_final.odb`` has the working build's
+       MD5 (5e52870f0f32)
+   * - 19:41 to 20:30
+     - ``signoff run signoff/sorell_cmm.toml --release -j 6``
+     - ``SIGNOFF FAIL`` on ``record`` alone (29 passed): the committed
+       figures were still those of 66ca131 (cell area 2,394.2 against
+       2,474.4 um2)
+   * - 20:35
+     - ``git pull`` to cf030bf (figures of 5b4b609 recorded), then the same
+       sign-off with the release bars
+     - RELEASE_RESULT
+
 Commands and times
 ------------------
 

@@ -126,11 +126,24 @@ levels. Three changes were made to approach it:
      - 957.8 to 1,177.8 ps
      - 1,032.1 to 1,111.2 ps
      - 973.4 ps
+   * - slice c3d65cc (views of 82288d9), top 5b4b609, rebuilt on the
+       derated views
+     - 249.9 ps
+     - 883.5 to 1,133.4 ps
+     - 983.4 to 1,038.9 ps
+     - 893.9 ps
 
 The top's finish-stage ECO of 66ca131 put a buffer on the clock of
 ``u_distrib.g_map[4].chain_valid[1]``, whose clock slew was 67.2 ps at TT,
 and that register is now the latest of all, at 1,177.8 ps; the skew grew
 from 201.9 to 220.0 ps.
+
+The top rebuilt at 5b4b609 on the slice views with derated checks needed no
+clock buffer in its finish stage, and its tree came out about 80 ps shorter,
+but wider: 249.9 ps. The latest registers are again the distributor's
+``chain_valid`` registers of ``g_map[4]`` (1,133.4 ps); seven top registers
+lie past 1,050 ps, and without them the spread would be about 156 ps
+(``build/checks/skew/arrivals.tsv`` of that run). No fourth change was tried.
 
 The shorter slice tree did not shorten the chip's insertion. The top's own
 registers came out at about 1,070 ps on the new placement, one leaf buffer

@@ -52,7 +52,7 @@ the top's final database bit for bit the same (MD5).
 | SLVT share | at most 35% of cells | 5.5% flat (slice 5.8%, top 1.6%) | `make vt-share` on both final builds |
 | scan chains | at most about 1,200 flops, balanced within 10% per level | slice 741, 742, 742; top 1,102, 1,102, 1,103; all 27 chains shift through at the top (pass at both levels) | `make scan-shift` on both final builds |
 | skew across levels | 30 ps at SS | not met: 249.9 ps over both levels (top registers 883 to 1,133 ps, slice registers 46.5 ps alone); runs/top_clock_closure.rst | `make skew` on both final builds |
-| idle power | at most 15% of full load | 6.6% for the chip (3.968 mW against 59.821 mW at TT), slice 5.4%; 89.2% of the chip's idle power is the free-running branches | `make idle-power` on both final builds |
+| idle power | at most 15% of full load | 6.5% for the chip (3.909 mW against 60.193 mW at TT), slice 5.4%; 88.9% of the chip's idle power is the free-running branches | `make idle-power` on both final builds |
 | flat timing, both levels | 0 ps or more | setup +6.4 ps (func, SS), hold +11.0 ps (FF), +28.4 ps (SS), +18.0 ps (TT), both modes; every driver annotated; pass | `make flat-timing` on both final builds |
 | release | `signoff run --release` passes at both levels from a clean clone | **SIGNOFF PASS** at both levels with the release bars (slice 28 checks, top 30) | f1ed643, `make release` in a clean clone (runs/release.rst) |
 
