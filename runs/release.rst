@@ -50,7 +50,8 @@ changed only the top's finish stage.
    * - 20:35
      - ``git pull`` to cf030bf (figures of 5b4b609 recorded), then the same
        sign-off with the release bars
-     - RELEASE_RESULT
+     - ``SIGNOFF PASS`` (30 checks) with the release bars, the ``record``
+       check included (21:10)
 
 Commands and times
 ------------------

@@ -54,7 +54,7 @@ the top's final database bit for bit the same (MD5).
 | skew across levels | 30 ps at SS | not met: 249.9 ps over both levels (top registers 883 to 1,133 ps, slice registers 46.5 ps alone); runs/top_clock_closure.rst | `make skew` on both final builds |
 | idle power | at most 15% of full load | 6.5% for the chip (3.909 mW against 60.193 mW at TT), slice 5.4%; 88.9% of the chip's idle power is the free-running branches | `make idle-power` on both final builds |
 | flat timing, both levels | 0 ps or more | setup +6.4 ps (func, SS), hold +11.0 ps (FF), +28.4 ps (SS), +18.0 ps (TT), both modes; every driver annotated; pass | `make flat-timing` on both final builds |
-| release | `signoff run --release` passes at both levels from a clean clone | **SIGNOFF PASS** at both levels with the release bars (slice 28 checks, top 30) | f1ed643, `make release` in a clean clone (runs/release.rst) |
+| release | `signoff run --release` passes at both levels from a clean clone | **SIGNOFF PASS** at both levels with the release bars (slice 28 checks, top 30), on databases with the same MD5 as the working builds | slice views 82288d9 and top 5b4b609, in a clean clone (runs/release.rst); first release 1.0 at f1ed643 |
 
 ## Layout
 
