@@ -15,8 +15,8 @@ distributor, the configuration decoder and the result merger, and returns one
 and the top built at commit 5b4b609 end `SIGNOFF PASS` (slice 28 checks, top
 30). The top was rebuilt in this pass on slice views whose input checks carry
 the on-chip variation derates (runs/slice_view_derates.rst). A clean clone
-built the same commits to the same databases and ran the sign-off with the
-release bars (runs/release.rst). Skew across levels still fails and stands in
+built the same commits to the same databases, and its sign-off with the
+release bars passed at both levels (runs/release.rst). Skew across levels still fails and stands in
 `signoff/pending` (see Open). RTL freeze is declared (see Freeze).
 
 ![routed top level](doc/images/sorell_cmm_routed.png)
