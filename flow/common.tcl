@@ -4,7 +4,7 @@ source flow/$level/setup.tcl
 set out $::env(BUILD_DIR)
 set reports $out/reports
 file mkdir $reports
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count $threads
 
 # LIBRARIES
 proc read_libraries {corners} {

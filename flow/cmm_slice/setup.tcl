@@ -19,6 +19,11 @@ set sdc_files {func constraints/cmm_slice_func.sdc shift constraints/cmm_slice_s
 set main_mode func
 set test_enable_ports {scan_en}
 
+# THREADS
+# A stage repeats exactly only at the thread count it was built with, so
+# the count is part of the level's setup and not the caller's choice.
+set threads 4
+
 # SYNTHESIS
 set synth(vts) {RVT}
 set synth(period) 941

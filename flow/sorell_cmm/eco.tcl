@@ -9,7 +9,6 @@
 # DETAILED ROUTE). Extraction runs in a session of its own, because it drops
 # the router's patches from the database it reads, and the router then saw
 # the whole layout as faulty.
-set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 exec env LEVEL=$level BUILD_DIR=$out STAGE_DB=$out/5_route.odb SPEF=$out/eco.spef \
   openroad -no_splash -threads $threads -exit flow/$level/extract.tcl \
   > $out/logs/6_eco_extract.log 2>@ stderr

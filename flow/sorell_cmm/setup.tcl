@@ -29,6 +29,11 @@ set macro_libs [dict get $corner_macro_libs slow]
 set sdc_files {func constraints/sorell_cmm_func.sdc shift constraints/sorell_cmm_shift.sdc}
 set main_mode func
 
+# THREADS
+# A stage repeats exactly only at the thread count it was built with, so
+# the count is part of the level's setup and not the caller's choice.
+set threads 8
+
 # SYNTHESIS
 set synth(vts) {RVT}
 set synth(macro_libs) {views/cmm_rx_phy_ss.lib}

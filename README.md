@@ -89,10 +89,12 @@ signed off. The ASAP7 platform is read where it is installed
     make release         # the same, with the sign-off command's release bars (--release)
     make handoff         # hand-off views of both levels into build/handoff, with a manifest
 
-`THREADS` (default 4) sets the flow's thread count. The slice recorded here
-was built at 4 and the top at 8 (`make sorell_cmm-final THREADS=8`): a stage
-repeats exactly at the same count. `SIGNOFF_JOBS`
-(default `THREADS`) sets the sign-off command's parallel jobs.
+Each level's setup pins its own flow thread count (`threads`: 4 for the
+slice, 8 for the top), because a stage repeats exactly only at the count it
+was built with, so `make signoff` and `make release` rebuild the recorded
+databases whatever the caller gives. `THREADS` (default 4) sets the jobs of
+the own checks and of the simulators, and `SIGNOFF_JOBS` (default `THREADS`)
+sets the sign-off command's parallel jobs.
 
 `build/` holds every result and is not committed. The test command is
 `make test`.
