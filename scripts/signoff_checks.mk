@@ -6,7 +6,7 @@ CHECKS ?= $(CHECK_DIR)
 CHECK_TIMEOUT ?= 7200
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-.PHONY: flat-timing skew vt-share ir-sum idle-power own-checks
+.PHONY: flat-timing skew vt-share ir-sum idle-power clock-figures own-checks
 
 # Six flat sessions (func and shift at SS, FF and TT), one after another.
 # LEVEL=cmm_slice times the slice alone.
@@ -30,6 +30,13 @@ ir-sum:
 idle-power:
 	@$(VERDICT) "IDLE POWER" $(CHECKS)/idle_power/check.log \
 	  env RESULT_DIR=$(CHECKS)/idle_power THREADS=$(CHECK_THREADS) SESSION_TIMEOUT=$(CHECK_TIMEOUT) tclsh scripts/idle_power/run.tcl
+
+# Figures of the clock distribution at both levels, for comparing trees. It is
+# a report with no limit, so it fails only on a figure that it cannot measure.
+clock-figures:
+	@$(VERDICT) "CLOCK FIGURES" $(CHECKS)/clock_figures/check.log \
+	  env RESULT_DIR=$(CHECKS)/clock_figures POWER_DIR=$(CHECKS)/idle_power THREADS=$(CHECK_THREADS) SESSION_TIMEOUT=$(CHECK_TIMEOUT) \
+	  tclsh scripts/clock_figures_run.tcl
 
 # Every check runs even when an earlier one fails, and each covers both levels.
 own-checks:
