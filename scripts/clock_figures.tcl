@@ -12,7 +12,8 @@ set buffer_pattern {^(BUF|INV|CKINV|HB)}
 if {[llength [info commands ord::get_db_block]]} {
   # LAYOUT
   # The clock network is every net reached from the clk port through buffers,
-  # inverters and the clock input of gates. A slice instance ends it at the top.
+  # inverters and the clock input of gates. Every other load must be a clock
+  # pin, of a register, an SRAM, the PHY or, at the top, a slice.
   source scripts/level_inputs.tcl
   set level $::env(LEVEL)
   set odb [expr {$level eq "cmm_slice" ? $slice_odb : $top_odb}]
@@ -34,9 +35,11 @@ if {[llength [info commands ord::get_db_block]]} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        if {[[$iterm getMTerm] getName] ne "CLK"} continue
-      } elseif {![regexp $buffer_pattern $master]} {
+      set pin [[$iterm getMTerm] getName]
+      if {[string match ICG* $master] ? $pin ne "CLK" : ![regexp $buffer_pattern $master]} {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
+          lappend failures "clock net [$net getName] reaches $master pin [$inst getName]/$pin, which is neither a tree cell nor a clock pin"
+        }
         continue
       }
       dict set cells $inst $master
