@@ -72,8 +72,13 @@ set cts(corners) {slow fast}
 set cts(buffers) {BUFx4 BUFx8 BUFx12}
 set cts(tree_vt) LVT                     ;# insertion 425 ps against 482 in RVT at SS
 set cts(hold_margin) 40                  ;# ps, routed hold came out 22 ps below the estimate
-set cts(sram_lead) 100                 ;# ps the SRAM clock leads the registers at SS
-set cts(free_branch_trim) 2              ;# delay buffers taken off the free-running branch
+set cts(sram_lead) 100                   ;# ps the SRAM clock leads the registers at SS
+set cts(balance_advance) 25              ;# ps the branch target lies ahead of the builder's mean
+set cts(balance_sizes) {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set cts(balance_tolerance) 1.0           ;# ps
+set cts(balance_slew) 60                 ;# ps at SS, at the inputs that a resized buffer drives
+set cts(balance_passes) 3
+set cts(wire_rc_scale) {0.77 0.68}       ;# extracted over estimated resistance and capacitance of clock wires
 
 # ROUTING
 set route(signal_layers) M2-M6
