@@ -28,7 +28,8 @@ estimate_parasitics -placement
 # TIMING REPAIR
 with_test_enable_free {
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin $cts(hold_margin)
+  set buffer_limit [expr {[info exists cts(hold_buffer_percent)] ? [list -max_buffer_percent $cts(hold_buffer_percent)] : {}}]
+  repair_timing -hold -hold_margin $cts(hold_margin) {*}$buffer_limit
 }
 detailed_placement
 check_placement -verbose

@@ -309,6 +309,15 @@ for {set stage 0} {1} {incr stage} {
   estimate_parasitics -global_routing
 }
 
-# The kit's layer values again for the rest of the stage
+# ESTIMATES FOR REPAIR
+# The kit's layer values come back for the rest of the stage, but the clock
+# wires keep the scale. Timing repair here works on placement estimates, in
+# which the unscaled M5 clock wires put the boundary and free-running
+# branches some 26 ps ahead of the gated ones, and hold repair then filled
+# the boundary fan-out with buffers until it hit the resizer's buffer limit.
 source $rc_script
-set_wire_rc -clock -layer M5
+foreach {line layer resistance capacitance} $layer_values {
+  if {$layer ne "M5"} continue
+  set_wire_rc -clock -resistance [expr {$resistance * $resistance_scale}] \
+    -capacitance [expr {$capacitance * $capacitance_scale}]
+}

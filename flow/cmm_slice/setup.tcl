@@ -72,6 +72,7 @@ set cts(corners) {slow fast}
 set cts(buffers) {BUFx4 BUFx8 BUFx12}
 set cts(tree_vt) LVT                     ;# insertion 425 ps against 482 in RVT at SS
 set cts(hold_margin) 40                  ;# ps, routed hold came out 22 ps below the estimate
+set cts(hold_buffer_percent) 30          ;# of the cells; a balanced tree needs more than the resizer's 20
 set cts(sram_lead) 100                   ;# ps the SRAM clock leads the registers at SS
 set cts(balance_advance) 25              ;# ps the branch target lies ahead of the builder's mean
 set cts(balance_sizes) {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
