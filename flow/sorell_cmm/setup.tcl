@@ -109,22 +109,40 @@ set place(max_wire_length) 100           ;# um, planned repeater spacing of the 
 
 # CLOCK TREE
 set cts(corners) {slow fast}
-set cts(buffers) {BUFx4 BUFx8 BUFx12}
 set cts(hold_margin) 25                  ;# ps, 35 took over 3,000 hold endpoints and ran out of buffers
+set cts(slice_latency) 396               ;# ps, mean slice register clock behind its pin at SS with the late derate
+set cts(wire_rc_scale) {0.77 0.68}       ;# extracted over estimated clock wire resistance and capacitance (slice)
+set cts(trunk_buffer) BUFx16f
+set cts(repeater_distance) 80.0           ;# um
+set cts(band_half) 25                     ;# um, half height of the spine band of the west column
+set cts(region_delay) 1                   ;# delay buffers each region line starts with
+set cts(free_delay) 2
 set cts(delay_buffer) BUFx4
-set cts(slice_latency) 417               ;# ps, mean slice register clock behind its pin at SS with the late derate (LVT slice tree, routed)
-set cts(balance_tolerance) 10
-set cts(gate_step) 25                    ;# ps, a BUFx4 delay buffer before a gate at SS
-set cts(gate_tolerance) 15
-set cts(gate_passes) 12
-set cts(gate_changes) 4
+set cts(delay_step) 33                    ;# ps, a BUFx4 in a line at SS
+set cts(line_rounds) 4
+set cts(region_quantile) 0.8              ;# share of a region's gated groups that its line brings up to the target
+set cts(buffers) {BUFx4 BUFx8 BUFx12}
 set cts(leaf_diameter) 30                 ;# um
-set cts(leaf_span) 30                     ;# um, width plus height of a leaf's registers
-set cts(leaf_buffer) BUFx8
-set cts(gate_span) 60                     ;# um from a gate to its own tree's root and loads
+set cts(leaf_span) 30                     ;# um, bin of a gated leaf
+set cts(leaf_min) 8                       ;# registers in a leaf of its own
+set cts(leaf_fanout) {8 BUFx2 16 BUFx3 24 BUFx4 40 BUFx5 64 BUFx6f}
+set cts(leaf_sizes) {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+set cts(leaf_buffer) BUFx8               ;# clock slew repair in the finish stage
+set cts(gate_span) 60                     ;# um, leaves of a gate that needs a stronger cell
 set cts(gate_cell) ICGx3
+set cts(gate_sizes) {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+set cts(trim_cells) {BUFx12 BUFx4 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set cts(gate_tolerance) 10                ;# ps
+set cts(leaf_tolerance) 4                 ;# ps
+set cts(trim_tolerance) 12                ;# ps
+set cts(late_tolerance) 15                ;# ps
+set cts(retap_reach) 12                   ;# ps
+set cts(size_passes) 4
+set cts(balance_rounds) 8
+set cts(sink_slew) 70                     ;# ps at SS, about 52 ps at TT against the 60 ps limit
+set cts(slew_step) 12                     ;# ps, room kept for one size step
+set cts(phy_tolerance) 8                  ;# ps, within the 10 ps of the PHY leaf branch
 set cts(delay_limit) 40
-set cts(repeater_distance) 80.0
 
 # ROUTING
 set route(signal_layers) M2-M7
