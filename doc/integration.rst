@@ -86,9 +86,17 @@ Points that integration must know:
   one file for each mode and corner, and each is exact at its own corner
   only. Read at FF, the file for SS made the slice's input hold 153 ps
   optimistic (``make handoff`` check, slice c3d65cc).
-* The Liberty views' setup and hold checks at the inputs carry the
-  constraints' on-chip variation derates; their arcs from the clock to the
-  outputs do not, and take the reader's own derate.
+* The slice's Liberty views are tables over the clock slew at the ``clk``
+  pin. Their setup and hold checks at the inputs carry the constraints'
+  on-chip variation derates. Each arc from the clock to an output comes as a
+  late copy and an early copy (the early copy marked ``sdf_cond : "early"``,
+  so that OpenSTA keeps both), and the reader's own derate of 1.05 late and
+  0.95 early applies to them. A reader with other derates must write the
+  views again from the final database.
+* An output of the slice that drives a long wire at the top is modelled as a
+  lumped load, which reads up to 19.5 ps more setup slack and up to 13.7 ps
+  less hold slack than flat timing on 55 pins at SS and 81 at FF. The least
+  flat slack among them is 180.5 ps (setup, SS) and 134.8 ps (hold, FF).
 * The ``cmm_rx_phy`` cell in the top GDS is an empty frame, and the PHY layout
   must be merged in its place. The SRAM cells in the slice are empty too,
   because the kit has no layout for them.
@@ -452,10 +460,10 @@ Known limits
        46.5 ps inside the slice alone
      - own-checks
    * - slice view outputs
-     - flat timing reads the worst setup path (a slice output into the
-       merge clock gate) at +6.4 ps, the top with the slice view at
-       +18.9 ps; the difference was not traced
-     - own-checks, ``sorell_cmm``
+     - lumped output loads read up to 19.5 ps apart from flat timing on
+       outputs with 180 ps of slack or more; the worst boundary paths agree
+       within 1.8 ps (runs/slice_view_boundary.rst)
+     - ``cmm_slice`` views
    * - SRAM views
      - typical only, 10% derate, so SRAM timing and power are estimates
      - ``cmm_slice``

@@ -325,8 +325,9 @@ east end of the spine.
 * At the top a balanced trunk runs along the spine from its center, with a tap
   at each slice column. Each tap feeds the clock pins of the north and south
   slice of that column and the top registers nearby.
-* Each slice clock pin feeds a short free-running branch and one root clock
-  gate. The rest of the slice tree hangs below the root gate.
+* Each slice clock pin feeds a free-running branch, delayed by its own
+  buffers to the mean of the gated registers, and one root clock gate. The
+  rest of the slice tree hangs below the root gate.
 * The free-running branch clocks the boundary input valid flops, the slice
   reset register, the root gate and the two boundary data gates.
 * The boundary data registers of the map port and of the slice bus sit behind
@@ -353,31 +354,107 @@ registers and the PHY clock pin get that latency too. The skew target across
 both levels is 30 ps at SS, measured on the flat layout by the project's skew
 script.
 
-Top tree as built
-~~~~~~~~~~~~~~~~~
+Distribution
+~~~~~~~~~~~~
 
-* A line of BUFx12 repeaters, at most 80 um apart, carries the clock from
-  the port to the middle of the spine.
-* There the register root feeds a tree that the tree builder makes over the
-  top's 55 clock gates, its 88 free-running registers and the PHY clock pin.
-  The builder clusters no sinks on such small nets, so every net whose driver
-  and registers span more than 30 um gets a BUFx8 leaf buffer for each 30 um
-  bin of its registers. That keeps the clock slew at the registers under
-  60 ps at TT.
-* Each gate then moves to a tap of the register tree that arrives early
-  enough, and BUFx4 delay buffers in front of it bring the mean of its
-  registers to the mean of the free-running registers. A buffer moves a
-  group by 25 to 80 ps, so each group keeps the step that it measured,
-  changes only where a whole buffer brings it closer, and changes at most
-  four times.
-* The slice trunk (root, a west and an east branch, and a tap for each slice
-  column) is balanced so that the slice pins plus the slice's own insertion
-  meet the top registers' mean.
+The floorplan fixes the distribution. The clock port is on the east edge at
+the spine, the slice clock pins face the spine in four columns 134.8 um
+apart, and the top's registers fill the spine between them and the PHY
+interface strip west of the first column. The map words of a slice reach
+it from the stations of its own column, but the slice bus and the status
+outputs meet the distributor and the decoder at the west end, and the
+results meet the merger at the east end, so about half of the boundary bits
+cross columns. A path within one column shares its clock down to that
+column's tap, and a path across columns down to the branch or centre
+buffer, so the trunk is kept short in stages and the taps as close to the
+slices as the spine allows.
+
+* A trunk runs from ``clk`` along the spine centre line: a line of BUFx16f
+  repeaters at most 80 um apart to the middle of the four columns, a branch
+  buffer for each pair of columns and a tap at each column. Every tap is the
+  same number of stages and the same wire length from the port. The trunk
+  nets have a non-default rule of double width and double spacing. They are
+  not shielded, since the tools offer no shield routing.
+* Each tap drives the clock pins of the north and the south slice of its
+  column by stubs of equal length (20.5 um), and one delay line for the top.
+* The top's sinks belong to the column nearest to them, and in the first
+  column also to a band (north, spine or south), because the PHY interface
+  strip runs the full height of the die. Each such region has a line of
+  BUFx4 delay buffers from its tap. The line's end drives the region's gated
+  tree, whose sinks are the clock pins of its gates, and a shorter line to
+  the region's free-running tree.
+* Every gate stands at the centre of its registers and drives them through
+  one level of leaf buffers, one for each 30 um bin of registers, so every
+  gated register is the same number of stages below the tap. A bin of fewer
+  than eight registers joins its nearest neighbour.
+* The tree builder makes the gated and free-running trees of each region
+  from their sinks alone (``-clk_nets``), so the trunk, the lines and the
+  leaves stay as drawn.
+* The lines, and then the sizes of the gates and the leaf buffers, bring
+  every group of registers to the mean slice register clock. A gate that is
+  still early at its smallest size gets one trim cell in front of its clock
+  pin, and a gate that is still late at its largest size moves one level up
+  its region's tree. There are no per-gate delay chains.
+* The PHY clock pin has its own line from the first column's tap, long enough
+  to meet the mean of the PHY interface registers.
 * Repair at routing leaves every clock net alone.
 
-The slice tree uses LVT buffers. Its insertion is 417 ps at SS with the late
+The balance is judged at the tree stage on global routes, with the clock wire
+resistance and capacitance scaled by 0.77 and 0.68, the factors that bring
+the slice's global-route clock arrivals to its extracted ones.
+
+The offset between the slice's insertion and the top's local levels is made
+once, in the region lines at the taps. The slice tree was also shortened
+from 417 to 396 ps, which takes about one delay buffer off every line.
+
+Budget
+~~~~~~
+
+The skew target of 30 ps holds if every register clock lies within 15 ps of
+the mean slice register clock. We share that out as follows (SS, late
+derate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - spread allowed
+     - how it is held
+   * - port to tap
+     - 2 ps over the four taps
+     - equal stages and wire
+   * - tap to slice pin
+     - 2 ps over the eight pins
+     - equal stubs
+   * - slice, pin to register
+     - 12 ps (6 ps either side of the slice mean)
+     - slice branch balance
+   * - slice mean to the target
+     - 4 ps
+     - slice insertion in the top's setup
+   * - tap to top register
+     - 26 ps (13 ps either side of the target)
+     - lines, sizes and trims
+
+A slice register then lies within 1 + 1 + 6 + 2 = 10 ps of the target and a
+top register within 1 + 13 = 14 ps, so any two registers are within 28 ps.
+The PHY clock pin counts as a top register.
+
+The budget covers skew at SS with the late derate. A timing path between the
+levels also carries the on-chip variation of the clock paths that its two
+ends do not share, 5% late on the launch side and 5% early on the capture
+side. Within one column each side runs about 400 ps below the tap, which
+costs about 40 ps; across columns the trunk below the common buffer adds
+about 10 ps for every 100 ps. The port budgets (Timing budgets) do not set
+this aside. Sign-off and flat timing time every path with propagated clocks
+and the derates, and they are the check. The same holds at FF, where the
+top's RVT lines and the slice's LVT tree do not scale alike, so the balance
+made at SS is not exact there and hold is checked at FF by the same runs.
+
+The slice tree uses LVT buffers. Its insertion is 396 ps at SS with the late
 derate, against 500 ps with RVT buffers, which shortens the part of every
-cross-level path that the two levels do not share.
+cross-level path that the two levels do not share. Its own branches are
+balanced after the tree builder on calibrated global routes.
 
 Slice gates
 ~~~~~~~~~~~
@@ -569,9 +646,9 @@ take 70 um and the four slice columns with three 12 um channels take
 margins bring the die to about 670 um, so the die is about 670 x 360 um,
 0.24 mm2.
 
-The slice columns stand 142 um apart, so the distributor at the west end of
-the spine reaches the fourth column, and the first column reaches the merger
-at the east end, over about 3 x 142 = 426 um of spine. That is within the
+The slice columns stand 134.8 um apart, so the distributor at the west end
+of the spine reaches the fourth column, and the first column reaches the
+merger at the east end, over about 3 x 134.8 = 404 um of spine. That is within the
 480 um that the top-side slice budget allows for.
 
 The busiest spine section lies between the third and fourth columns:

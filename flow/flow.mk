@@ -16,7 +16,7 @@ FLOW_LEVELS := $(patsubst flow/%/setup.tcl,%,$(wildcard flow/*/setup.tcl))
 FLOW_RESULTS := 1_synth.stamp 1_synth.v 1_synth.odb 2_floorplan.stamp 2_floorplan.odb \
   3_1_global.stamp 3_1_global.odb 3_place.stamp 3_place.odb placed.png routed.png \
   4_cts.stamp 4_cts.odb 5_route.stamp 5_route.odb \
-  6_final.stamp 6_final.odb 6_final.gds views.stamp views/done
+  6_final.stamp 6_final.odb 6_final.gds views.stamp views/done clock.png
 .NOTINTERMEDIATE: $(foreach level,$(FLOW_LEVELS),$(addprefix build/$(level)/,$(FLOW_RESULTS)))
 .DELETE_ON_ERROR:
 .PHONY: FORCE ci-place
@@ -101,4 +101,6 @@ build/%/placed.png: build/%/3_place.odb flow/image.tcl
 	$(RUN) build/$*/logs/image.log env $(LEVEL_ENV) QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/image.tcl
 build/%/routed.png: build/%/6_final.odb flow/image.tcl
 	$(RUN) build/$*/logs/image_routed.log env $(LEVEL_ENV) STAGE=6_final QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/image.tcl
-%-image: build/%/placed.png build/%/routed.png ;
+build/%/clock.png: build/%/6_final.odb flow/image.tcl
+	$(RUN) build/$*/logs/image_clock.log env $(LEVEL_ENV) STAGE=6_final CLOCK_NETS=1 QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/image.tcl
+%-image: build/%/placed.png build/%/routed.png build/%/clock.png ;
