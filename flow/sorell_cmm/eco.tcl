@@ -222,6 +222,17 @@ if {$finish(eco_repair) && ($setup_slack < $finish(eco_setup_margin) || $hold_sl
   # converge. With every signal and clock wire removed, the router starts
   # from the global routes, as at the routing stage.
   if {$finish(eco_route) eq "full"} {
+    # The trunk's double width left rect-only markers on M4 to M6 where its
+    # wires met the vias at the taps, and the routing stage did not clear
+    # them in 20 iterations, so the trunk is routed again with double
+    # spacing only.
+    create_ndr -name clock_trunk_spacing -spacing *2
+    foreach net [$block getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        assign_ndr -ndr clock_trunk_spacing -net [$net getName]
+      }
+    }
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         dict set touched $net 1
