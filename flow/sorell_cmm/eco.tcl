@@ -127,16 +127,58 @@ if {$finish(eco_repair) && ($setup_slack < $finish(eco_setup_margin) || $hold_sl
   global_route -start_incremental
 
   # CLOCK SLEW
-  # A register far from its tree buffer gets a buffer halfway along the wire.
+  # A tree buffer that drives registers over the limit first takes a larger
+  # size of its own cell, which keeps its registers on their level of the
+  # balanced tree. This session reads the slow corner, so each pin's slow
+  # slew is held to the limit scaled by that pin's ratio of slow to typical
+  # slew. A register still over the limit then gets a buffer halfway along
+  # its wire.
+  set sizes [lmap name $cts(leaf_sizes) {kit_cell $name}]
+  set drivers [dict create]
+  set typical_slew [dict create]
+  foreach entry $slow_clock_pins {
+    lassign $entry name slew
+    set pin [get_pins $name]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    if {$driver eq ""} { error "no driver on the clock net of $name" }
+    set target [expr {[get_property $pin slew_max] * $finish(eco_clock_slew) / $slew}]
+    dict lappend drivers [get_full_name [get_cells -of_objects $driver]] [list $name $target]
+    dict set typical_slew $name $slew
+  }
+  set resized 0
+  set remaining {}
+  dict for {cell pins} $drivers {
+    set inst [get_cells $cell]
+    set db_inst [sta::sta_to_db_inst $inst]
+    set index [lsearch -exact $sizes [get_property $inst ref_name]]
+    while {1} {
+      set over {}
+      foreach entry $pins {
+        lassign $entry name target
+        if {[get_property [get_pins $name] slew_max] > $target} { lappend over $name }
+      }
+      if {![llength $over]} break
+      if {$index < 0 || $index >= [llength $sizes] - 1} {
+        foreach name $over { lappend remaining [list $name [dict get $typical_slew $name]] }
+        break
+      }
+      incr index
+      $db_inst setDoNotTouch 0
+      replace_cell $inst [lindex [get_lib_cells */[lindex $sizes $index]] 0]
+      $db_inst setDoNotTouch 1
+      incr resized
+    }
+  }
+  puts "eco: $resized clock buffer sizes raised for the slew; [llength $remaining] register clock pins still over"
+
   set buffer_master [kit_cell $cts(leaf_buffer) RVT]
   set count 0
-  foreach entry $slow_clock_pins {
+  foreach entry $remaining {
     lassign $entry name slew
     set pin [get_pins $name]
     set net [get_nets -of_objects $pin]
     set db_net [sta::sta_to_db_net $net]
     set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
-    if {$driver eq ""} { error "no driver on the clock net of $name" }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x1 y1
     lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x2 y2
     set x [um [expr {($x1 + $x2) / 2}]]
