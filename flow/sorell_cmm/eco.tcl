@@ -170,6 +170,10 @@ if {$finish(eco_repair) && ($setup_slack < $finish(eco_setup_margin) || $hold_sl
     }
   }
   puts "eco: $resized clock buffer sizes raised for the slew; [llength $remaining] register clock pins still over"
+  estimate_parasitics -placement
+  foreach corner $cts(corners) {
+    read_spef -corner $corner $out/eco.spef
+  }
 
   set buffer_master [kit_cell $cts(leaf_buffer) RVT]
   set count 0
