@@ -179,3 +179,88 @@ that changed with its rebuild on the derated slice views are given for
        as the project constraints): outputs +30.1 ps setup, +245.8 ps
        hold; +123.5 ps hold at FF.
 
+
+Review of the clock distribution
+--------------------------------
+
+The distribution of release 1.1 (specification, Clocking, Distribution and
+Budget) changed the architecture, so it was reviewed the same way, by a
+reviewer who had only the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - test or run
+   * - C1
+     - The port budgets leave no share for skew or on-chip variation. A
+       slice launch 10 ps late and a top capture 14 ps early, both inside
+       the skew budget, fail a path that uses its port budget exactly by
+       24 ps; the unshared 400 ps on each side of a path within one column
+       cost about 38 ps more. About 56% of the boundary bits cross columns,
+       against the plan's claim that most paths stay in one column.
+     - medium
+     - The Budget section now states the on-chip variation of the unshared
+       clock paths and the cross-column share, and the Distribution section
+       no longer claims that most paths stay in one column. The port budgets
+       stay as they are: sign-off and flat timing time every path with
+       propagated clocks and the derates, and they are the check.
+     - Top sign-off timing, flat timing (setup at SS, hold at FF).
+   * - C2
+     - The PHY clock pin has its own line from the first column's tap, and
+       the PHY interface registers hang on three band lines, so the two share
+       only the tap, with about 400 ps unshared on each side. By hand, hold
+       on the PHY data is 50 - 8 - 10 - 38 = -6 ps, and the controls need
+       81 ps of launch delay, not 43 ps.
+     - medium
+     - Not changed in this release. The pin's line is balanced to the mean
+       of the PHY interface registers, and sign-off times the PHY pins at
+       FF with the derates, fixing what is short with delay cells. The
+       proposed change is one free-running line to the PHY strip that
+       splits into the pin and the three bands only in its last stages.
+     - Top sign-off hold at FF (PHY pins); flat timing.
+   * - C3
+     - A short free-running branch in the slice would put the boundary
+       valid flops about 350 ps ahead of the gated registers.
+     - medium
+     - The slice's free-running branch is delayed by its own buffers to the
+       mean of the gated registers (28 delay buffers; the free-running
+       registers lie 4.8 ps after the slice mean). The specification's
+       "short" was wrong and is changed.
+     - Slice ``make skew`` figures in runs/slice_clock_tree.rst; slice
+       sign-off.
+   * - C4
+     - The balance is made at SS only, and the top's RVT lines and the
+       slice's LVT tree scale differently to FF, so hold across the levels
+       drifts at FF.
+     - medium
+     - The Budget section states it. Hold at FF is checked by sign-off and
+       by flat timing, which fix or show what is short. The skew at FF is
+       not measured by a project check.
+     - Top sign-off hold at FF; flat timing at FF.
+   * - C5
+     - The first column's tap drives four lines where the other taps drive
+       one, and 90 um more wire would make it 6 ps late.
+     - low
+     - The three band lines start beside the tap, within 1.5 um, so the tap
+       carries two more BUFx4 inputs (about 1 fF) and no wire. The PHY line
+       starts at the end of the spine band's line, not at the tap.
+     - Tap arrivals at the tree stage (runs/clock_distribution.rst).
+   * - C6
+     - Scan chains 24 to 26 cross from one top region to another without a
+       lockup latch, with up to 74 ps of skew and on-chip variation against
+       a 30 to 40 ps shift path.
+     - low
+     - The shift paths are timed in ``shift`` with the derates and repaired
+       for hold like any other path.
+     - Top sign-off hold in ``shift``; ``make scan-shift``.
+   * - C7
+     - The Top die section gives a 142 um column pitch; the slices stand
+       134.8 um apart.
+     - low
+     - Corrected (3 x 134.8 = 404 um of spine).
+     - None needed.

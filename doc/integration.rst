@@ -7,10 +7,13 @@ in ASAP7. It holds the eight matcher slices as hardened instances
 ``u_phy``. Port behaviour is given in *Sorell-CMM interface*, and the
 floorplan, clocking and power plan in *Sorell-CMM design specification*.
 
-Both levels pass the sign-off command with ``SIGNOFF PASS``. One check of
-our own across both levels, skew, does not pass; it is listed under Known
-limits. Every figure here comes from the builds of commit c3d65cc (slice,
-with its views of 82288d9) and 5b4b609 (top) and names the run that gave it.
+Release 1.0 passes the sign-off command with ``SIGNOFF PASS`` at both
+levels, and every figure here comes from its builds (slice c3d65cc with its
+views of 82288d9, top 5b4b609) unless it names release 1.1. Release 1.1
+changes the clock distribution and the slice views. Its slice passes, and
+its top does not yet (hold at FF, port-register skew and clock slew, see
+Known limits), so it is not the release to integrate. One check of our own
+across both levels, skew, does not pass in either release.
 The runs are:
 
 .. list-table::
@@ -182,36 +185,31 @@ uncertainty for jitter and for skew outside the block. One tree from the
 ``clk`` pin feeds the slices, the top registers and the PHY clock pin, so the
 chip delivers no separate clock to the PHY.
 
-.. list-table:: Clock insertion from the ``clk`` pin (ps)
+.. list-table:: Mean clock insertion from the ``clk`` pin at the top's registers (ps)
    :header-rows: 1
 
    * - corner
-     - mean at the registers
-     - shortest tree path
-     - longest tree path
+     - release 1.1
+     - release 1.0
    * - SS
+     - 745.7
      - 893.9
-     - 530.4
-     - 1,048.4
    * - TT
+     - 543.0
      - 642.1
-     - 394.7
-     - 781.4
    * - FF
+     - 426.3
      - 495.9
-     - 450.0
-     - 625.0
 
 The mean is taken over the 3,310 top registers, with the slices as their
 Liberty views, and it is the arrival that the constraints reference. It comes
-from the clocks check of run ``sorell_cmm`` (figures
-``clock_arrival_clk_func_SS_ns`` and so on). The shortest and longest paths
-are the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` of the
-``clk`` pin in the hand-off Liberty of each corner. Timed flat across both
-levels at SS with late arrivals (own-checks, skew), the top registers arrive
-between 883.5 and 1,133.4 ps (mean 950.8 ps), the slice registers between
-983.4 and 1,038.9 ps, and the PHY clock pin at 945.8 ps. The FF row's
-shortest path, longer than TT's, is as the FF view gives it.
+from the clocks check of each release's top sign-off run (figures
+``clock_arrival_clk_func_SS_ns`` and so on). Timed flat across both levels at
+SS with late arrivals (``make skew``), the 1.1 build's top registers arrive
+between 768.0 and 877.9 ps, the slice registers between 747.7 and 779.5 ps,
+and the PHY clock pin at 772.2 ps (release 1.0: 883.5 to 1,133.4 ps, 983.4
+to 1,038.9 ps and 945.8 ps). The hand-off views of the 1.1 build were not
+written, so its Liberty tree paths are not given here.
 
 Port budgets
 ------------
@@ -455,9 +453,15 @@ Known limits
    * - item
      - figure
      - run
+   * - release 1.1 top sign-off
+     - hold -9.1 ps at FF on 4 endpoints, port-register clock skew 74.1 ps
+       against 47.05 ps, clock slew 66.9 ps against 60 ps at TT on 40 pins,
+       all behind the clock buffers that its finish stage added
+     - ``sorell_cmm`` of release 1.1
    * - clock skew across both levels
-     - 249.9 ps at SS over 21,135 register clock pins, against 30 ps, with
-       46.5 ps inside the slice alone
+     - 130.2 ps at SS over 21,135 register clock pins in release 1.1
+       (249.9 ps in 1.0), against 30 ps, with 22.5 ps inside the slice
+       alone
      - own-checks
    * - slice view outputs
      - lumped output loads read up to 19.5 ps apart from flat timing on

@@ -483,16 +483,22 @@ PHY leaf branch
 The PHY's timing arcs are referenced to its clock pin, and its 120 ps of
 internal insertion is already inside them. The insertion is recorded on the
 clock pin and is not used as a tree offset. The hold windows are small, so the
-clock pin and the capture and launch registers share one leaf branch:
+clock pin must arrive within 10 ps of the mean of the capture and launch
+registers:
 
 * Data from the PHY is held 50 ps. After 8 ps of hold uncertainty and 10 ps of
   local skew, 32 ps are left for the hold time of the capture flop and the
-  on-chip variation of the branch.
+  on-chip variation of the clock paths.
 * The control inputs need 25 ps of hold. With 8 ps of uncertainty and 10 ps
   of skew, the ``cmm_phy_if`` launch must provide 43 ps of clock-to-output and
   wire delay.
 
-What is short in either case is fixed with delay cells in the PHY strip.
+In release 1.1 the pin has a line of its own from the end of the first
+column's spine line, and the registers hang on the three band lines of that
+column, so the two share the clock only down to the tap. The on-chip
+variation of the unshared paths is larger than the figures above allow for
+(*Design review*, C2). Sign-off times it at every corner, and what is short
+is fixed with delay cells in the PHY strip.
 
 Result port registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1008,7 +1014,9 @@ top of 66ca131, then the top of 5b4b609) changed scripts only: tie cells, the
 clock trees, the top mesh, repeaters, the finish stage, whose timing ECO on
 the routed top closed its setup, hold and clock slew, and the slice views,
 whose input checks now carry the on-chip variation derates, which closed
-flat timing across both levels.
+flat timing across both levels. Release 1.1 changed the clock distribution of
+both levels and the slice views (tables over the clock slew, early output
+arcs), again in scripts only.
 
 The slice outline at freeze is the one that 54% utilization gave at
 placement:

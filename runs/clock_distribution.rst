@@ -77,3 +77,95 @@ slice existed:
 The balance on placement estimates left the regions up to 40 ps apart once
 read on global routes, so the built script balances on global routes. It
 takes about nine minutes at eight threads.
+
+Routing and finish
+------------------
+
+* The routing stage stopped with 24 rect-only markers, all on the trunk nets
+  (``clkbuf_tap_0_net``, ``clkbuf_tap_1_net``, ``clkbuf_tap_3_net`` and
+  ``clkbuf_trunk_4_net``, on M4 to M6), where the double-width wires met the
+  vias at the taps and at the centre. The finish stage, which routes the
+  whole top again after its repair, now gives the trunk double spacing only,
+  and that route ended with no marker.
+* The finish stage read 427 register clock pins over 55 ps of slew at TT on
+  extracted parasitics: the balance had held the slew to 58 ps at SS on the
+  scaled global routes, which extraction does not bear out. The stage first
+  sized up the 17 clock buffers that drove them, and put a buffer in front
+  of each of the 109 pins still over the limit. Those 109 registers (among
+  them the result registers of the merger) became the latest of the top.
+
+On the top's own extraction with the slice views (SS, late derate), the final
+database has::
+
+   top registers  768.8 to 878.7 ps (first and 99th percentile 776.7 and 866.0)
+   109 registers behind a finish-stage clock buffer  829.2 to 878.7 ps
+   slice clock pins  379.7 to 389.0 ps
+   PHY clock pin  773.0 ps
+
+The slice pins of the second and third columns arrive about 8 ps after those
+of the first and fourth: the routed trunk is not as even as its equal stages
+and wire lengths promise, since the router takes different layers on the two
+sides.
+
+Skew across both levels
+-----------------------
+
+``make skew`` on the final builds (slice 97361fc, top d4fa377 with the finish
+stage of 9577e52) at SS::
+
+   group        sinks    min ps   mean ps    max ps
+   top           3310     768.0     797.6     877.9
+   u_phy            1     772.2     772.2     772.2
+   u_slice0      2228     747.9     759.0     770.3
+   u_slice2      2228     757.0     768.2     779.5
+   u_slice4      2228     747.7     758.9     770.2
+   u_slice6      2228     756.8     767.9     779.2
+   skew across both levels: 130.2 ps over 21135 sinks (limit 30.0 ps)
+
+The fourth attempt misses the 30 ps, at 130.2 ps against 249.9 ps before.
+Each stage of the budget (specification, Clocking, Budget) takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - allowed
+     - measured
+   * - port to tap, tap to slice pin
+     - 2 ps and 2 ps
+     - 9.3 ps over the eight slice pins: the second and third columns
+       arrive about 8 ps after the first and fourth
+   * - slice, pin to register
+     - 12 ps
+     - 22.5 ps in each slice
+   * - slice mean to the target
+     - 4 ps
+     - the slice registers' mean (759 to 768 ps) lies about 35 ps before
+       the top registers' (797.6 ps): the top was balanced to a slice
+       insertion of 396 ps behind its pin, and flat timing gives the slice
+       about 379 ps
+   * - tap to top register
+     - 26 ps
+     - 768.0 to 877.9 ps (110 ps); 780.7 to 819.6 ps (39 ps) between the
+       5th and 95th percentile; the 109 registers behind a finish-stage
+       clock buffer are the latest, 829 to 878 ps
+
+What the figures point to:
+
+* The top's target takes the slice insertion measured on the slice alone,
+  whose constraints drive ``clk`` through a port driver. In the chip a
+  BUFx16f tap drives it over 20.5 um, and the slice registers arrive about
+  17 ps sooner. The target should come from the slice's view at the tap's
+  slew.
+* The balance held the leaves to 58 ps of slew at SS on scaled global
+  routes, and extraction then put 427 register clock pins over 55 ps at TT.
+  The leaves need a limit that holds on extraction, and a leaf that is still
+  over in the finish stage should be split rather than each register
+  buffered.
+* The trunk's equal stages do not give equal arrivals once routed. Its nets
+  need fixed layers, or the taps a trim of their own.
+* The slice's own 22.5 ps needs a leaf trim on extracted parasitics
+  (runs/slice_clock_tree.rst).
+
+Not run or not checked: the skew at FF and TT, the release run from a clean
+clone, and the hand-off views of this build (``make handoff``).

@@ -33,3 +33,6 @@ top_eco_1,sorell_cmm,views of the LVT slice,6_final,15.8,0.0,-4.6,,0,161737,top_
 top_eco_2,sorell_cmm,views of the LVT slice,6_final,15.1,0.0,7.3,,0,161746,top_hold.rst
 top_eco_3,sorell_cmm,derated views of the LVT slice,6_final,3.3,0.0,-1.4,,0,161803,top_hold.rst
 top_eco_4,sorell_cmm,derated views of the LVT slice,6_final,18.9,0.0,11.0,,0,161826,top_hold.rst
+slice_branch_balance,cmm_slice,WINDOW 3,6_final,9.0,0.0,17.8,,0,9878,slice_clock_tree.rst
+top_cts_distribution,sorell_cmm,views of the balanced slice,4_cts,0.5,0.0,25.0,,not routed,161509,clock_distribution.rst
+top_final_distribution,sorell_cmm,views of the balanced slice,6_final,28.0,0.0,-9.1,,0,161591,clock_distribution.rst

@@ -11,13 +11,16 @@ the receive PHY. The top (`sorell_cmm`) holds the PHY interface, the
 distributor, the configuration decoder and the result merger, and returns one
 96-bit result per cycle, 13 cycles after the candidate leaves the PHY.
 
-**Status: both levels are signed off.** The slice built at commit c3d65cc
-and the top built at commit 5b4b609 end `SIGNOFF PASS` (slice 28 checks, top
-30). The top was rebuilt in this pass on slice views whose input checks carry
-the on-chip variation derates (runs/slice_view_derates.rst). A clean clone
-built the same commits to the same databases, and its sign-off with the
-release bars passed at both levels (runs/release.rst). Skew across levels still fails and stands in
-`signoff/pending` (see Open). RTL freeze is declared (see Freeze).
+**Status: release 1.0 is signed off; release 1.1 is not yet.** Release 1.0
+(slice c3d65cc, top 5b4b609, records eccd605) ends `SIGNOFF PASS` at both
+levels, also from a clean clone with the release bars (runs/release.rst).
+Release 1.1 redesigns the clock distribution (runs/clock_distribution.rst).
+Its slice (built at 97361fc) ends `SIGNOFF PASS` with a tighter and shorter
+tree. Its top (clock at d4fa377, finish stage at 9577e52) does not: hold at
+FF misses by 9.1 ps on 4 endpoints, and 20 result port registers and 40
+register clock pins miss the port-skew and clock-slew limits, all behind the
+clock buffers that the finish stage added (see Open and `signoff/pending`).
+RTL freeze is declared (see Freeze).
 
 ![routed top level](doc/images/sorell_cmm_routed.png)
 
@@ -26,35 +29,42 @@ release bars passed at both levels (runs/release.rst). Skew across levels still 
 Figures name the commit and the run that made them. Runs are described in
 `runs/` (table `runs/runs.csv`, sign-off figures in `runs/signoff.csv`).
 "Estimate" marks a figure that rests on the SRAMs' typical-only views. The
-slice was built at commit c3d65cc (`make cmm_slice-final`, four threads) and
-its views at 82288d9 (`make cmm_slice-views`), the top at commit 5b4b609
-(`make sorell_cmm-final THREADS=8`), each from committed files; the sign-off
-runs are `build/signoff/cmm_slice` and `build/signoff/sorell_cmm` of those
-builds. The clean clone of runs/release.rst built the slice, its views and
-the top's final database bit for bit the same (MD5).
+table gives the release 1.1 builds: the slice built at commit 97361fc
+(`make cmm_slice-final`) with its views at a9b9ab4 (`make cmm_slice-views`),
+and the top whose tree stage is d4fa377 and whose finish stage is 9577e52
+(`make sorell_cmm-final`), each from committed files; the sign-off runs are
+`build/signoff/cmm_slice` and `build/signoff/sorell_cmm` of those builds.
+Release 1.0's figures are in the Releases table below and in the README of
+eccd605.
 
 | target | limit | result | commit, run |
 |---|---|---|---|
-| throughput | 1 result per cycle | 1.000 | c3d65cc, slice sign-off run (bench) |
+| throughput | 1 result per cycle | 1.000 | 97361fc, slice sign-off run (bench) |
 | latency, PHY pins to result | at most 14 cycles | 13 | same |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% and 100%; slice 28/30 and 17/20, top 30/30 and 19/20 | both sign-off runs |
-| cells per slice (synthesis) | planned 22,000, at most 33,000 | 14,768 at `WINDOW` 3 | c3d65cc, slice sign-off run (size) |
-| cells at the top (synthesis) | planned 14,000, at most 21,000 | 8,220 | 5b4b609, top sign-off run (size) |
-| slice outline | 124.416 x 149.040 um, at most 18,545 um2 | 124.416 x 149.040 um, 18,543 um2 | c3d65cc, slice sign-off run (goals) |
-| slice timing, every mode and corner | 0 ps or more | setup +23.5 ps, hold +4.8 ps (estimate) | c3d65cc, slice sign-off run |
-| slice layout, DRC, LVS, static drop | clean; 0.7% | pass; drop 0.42% VDD, 0.41% VSS | same |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% and 100%; both levels pass the mutants check | both sign-off runs |
+| cells per slice (synthesis) | planned 22,000, at most 33,000 | 14,768 at `WINDOW` 3 | 97361fc, slice sign-off run (size) |
+| cells at the top (synthesis) | planned 14,000, at most 21,000 | 8,220 | 9577e52, top sign-off run (size) |
+| slice outline | 124.416 x 149.040 um, at most 18,545 um2 | 124.416 x 149.040 um, 18,543 um2 | 97361fc, slice sign-off run (goals) |
+| slice timing, every mode and corner | 0 ps or more | setup +9.0 ps, hold +17.8 ps (estimate) | 97361fc, slice sign-off run |
+| slice layout, DRC, LVS, static drop | clean; 0.7% | pass; drop 0.42% VDD, 0.42% VSS | same |
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | same |
-| top timing, every mode and corner | 0 ps or more | setup +18.9 ps (func, SS), hold +10.3 ps (FF), +28.4 ps (SS), +18.0 ps (TT) | 5b4b609, top sign-off run |
+| top timing, every mode and corner | 0 ps or more | **not met**: setup +28.0 ps (func, SS); hold -9.1 ps at FF on 4 endpoints, +16.9 ps (SS), +1.4 ps (TT) | 9577e52, top sign-off run |
 | top layout, DRC, LVS | clean | DRC, LVS and routing pass; no short, no router marker | same |
-| top electrical and clocks | limits of the sign-off configuration; clock slew 60 ps at TT | pass at every corner; clock slew at most 30.0 ps at TT | same |
-| static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | slice 0.42% VDD, 0.41% VSS; top 1.24% VDD, 1.21% VSS, 0.63% `VDD_PHY`; summed 1.66%, 1.63% and 0.63%, pass | both sign-off runs (ir); `make ir-sum` |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | 5b4b609, top sign-off run |
-| SLVT share | at most 35% of cells | 5.5% flat (slice 5.8%, top 1.6%) | `make vt-share` on both final builds |
-| scan chains | at most about 1,200 flops, balanced within 10% per level | slice 741, 742, 742; top 1,102, 1,102, 1,103; all 27 chains shift through at the top (pass at both levels) | `make scan-shift` on both final builds |
-| skew across levels | 30 ps at SS | not met: 249.9 ps over both levels (top registers 883 to 1,133 ps, slice registers 46.5 ps alone); runs/top_clock_closure.rst | `make skew` on both final builds |
-| idle power | at most 15% of full load | 6.5% for the chip (3.909 mW against 60.193 mW at TT), slice 5.4%; 88.9% of the chip's idle power is the free-running branches | `make idle-power` on both final builds |
-| flat timing, both levels | 0 ps or more | setup +6.4 ps (func, SS), hold +11.0 ps (FF), +28.4 ps (SS), +18.0 ps (TT), both modes; every driver annotated; pass | `make flat-timing` on both final builds |
-| release | `signoff run --release` passes at both levels from a clean clone | **SIGNOFF PASS** at both levels with the release bars (slice 28 checks, top 30), on databases with the same MD5 as the working builds | slice views 82288d9 and top 5b4b609, in a clean clone (runs/release.rst); first release 1.0 at f1ed643 |
+| top electrical and clocks | limits of the sign-off configuration; clock slew 60 ps at TT; port registers within 47.05 ps of the mean | electrical pass; **not met**: clock slew 66.9 ps at TT on 40 pins, port-register skew 74.1 ps at SS on 20 of 98 | same |
+| static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | slice 0.42% VDD, 0.42% VSS; top 1.24% VDD, 1.22% VSS, 0.63% `VDD_PHY`; summed 1.66%, 1.63% and 0.63%, pass | both sign-off runs (ir); `make ir-sum` |
+| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (28 passed; slack and clocks fail) | 9577e52, top sign-off run |
+| SLVT share | at most 35% of cells | 8.3% flat (slice 8.8%, top 1.8%) | `make vt-share` on both final builds |
+| scan chains | at most about 1,200 flops, balanced within 10% per level | SCAN_RESULT | `make scan-shift` on both final builds |
+| skew across levels | 30 ps at SS | not met: 130.2 ps over both levels (top registers 768 to 878 ps, slice registers 748 to 780 ps, 22.5 ps inside each slice); 249.9 ps in release 1.0; runs/clock_distribution.rst | `make skew` on both final builds |
+| idle power | at most 15% of full load | IDLE_RESULT | `make idle-power` on both final builds |
+| flat timing, both levels | 0 ps or more | FLAT_RESULT | `make flat-timing` on both final builds |
+
+## Releases
+
+| release | builds | records | sign-off | skew | state |
+|---|---|---|---|---|---|
+| 1.0 | slice c3d65cc (`make cmm_slice-final`, four threads) with views at 82288d9; top 5b4b609 (`make sorell_cmm-final THREADS=8`, from before the thread count was pinned) | eccd605 | **SIGNOFF PASS** at both levels, also from a clean clone with the release bars, on databases with the same MD5 (runs/release.rst) | 249.9 ps | released |
+| 1.1 | slice 97361fc with views at a9b9ab4; top d4fa377, finish stage 9577e52 (each level's thread count pinned in its setup) | this commit | slice **SIGNOFF PASS**; top **SIGNOFF FAIL** (hold at FF, clock slew, port-register skew) | 130.2 ps | not released: the top does not sign off, and the one uninterrupted `make release` from a clean clone was not run |
 
 ## Layout
 
@@ -110,31 +120,38 @@ failing test; CI runs the bench, coverage and mutants on every change
 
 ## Open
 
-* Skew across both levels is 249.9 ps against 30 ps (`make skew`, slice
-  c3d65cc, top 5b4b609), after three changes, with what limits it in
-  runs/top_clock_closure.rst. The top's registers spread from 883 to
-  1,133 ps, the slices' from 983 to 1,039 ps; the seven latest top registers
-  (`chain_valid` of the distributor, past 1,050 ps) alone add about 94 ps.
-  The best figure was 175.1 ps (09e5f21).
+* The release 1.1 top does not sign off. Hold at FF misses by 9.1 ps on 4
+  endpoints, the clock slew is 66.9 ps at TT on 40 register clock pins
+  against 60 ps, and 20 result port registers sit up to 74.1 ps from the
+  mean against 47.05 ps. All three come from the finish stage, which put a
+  buffer in front of each of 109 register clock pins that were over the
+  slew limit on its extraction (runs/clock_distribution.rst). They stand in
+  `signoff/pending`.
+* Skew across both levels is 130.2 ps against 30 ps (`make skew`, release
+  1.1 builds; 249.9 ps in release 1.0), after four attempts. The record
+  gives the share of each stage of the budget.
+* The one uninterrupted `make release` from a clean clone at a release
+  commit has not been run for release 1.1.
+* The hand-off views of the release 1.1 builds were not written
+  (`make handoff`); `runs/handoff_manifest.csv` is release 1.0's.
 * `WINDOW` 2 is tested by the project's own target (`make bench-window2`),
   because `signoff` builds the design once and a second bench with a define
   ran against the `WINDOW` 3 netlist.
 * The top's finish stage routes the whole top again after its repair (about
   45 minutes of detailed routing on eight threads), because a detailed route
-  on the routed database did not converge (runs/top_hold.rst). That route
-  moves repaired endpoints by up to 11 ps, which the stage's margins (15 ps
-  setup, 20 ps hold) cover.
-* Flat timing reads the worst setup path, a slice output into the merge
-  clock gate, at +6.4 ps, where the top's sign-off reads it with the slice
-  view at +18.9 ps. The 12.5 ps between them were not traced; the view's arcs
-  from the clock to the outputs take the top's derate as cells.
+  on the routed database did not converge (runs/top_hold.rst).
+* The slice views model each output as a lumped load, which reads up to
+  19.5 ps apart from flat timing on outputs with 180 ps of slack or more
+  (runs/slice_view_boundary.rst). The worst boundary paths agree within
+  1.8 ps.
 
-Fixed in this pass: the slice views' setup and hold checks at the inputs now
-carry the on-chip variation derates, which `write_timing_model` had left out;
-the top's sign-off had read hold at the slice pins 15.6 ps better than flat
-timing, which failed at FF (runs/slice_view_derates.rst). Flat timing across
-both levels now passes. The hand-off SDC is written for each corner, since
-the port delays follow that corner's clock arrivals (doc/integration.rst).
+Fixed in this pass: each level's setup pins its thread count; the slice
+views carry clock-slew tables and an early copy of each output arc, which
+closed the 12.5 ps between flat timing and the top's sign-off on the worst
+boundary path (runs/slice_view_boundary.rst); the slice tree is balanced
+after the tree builder (22.5 ps inside the slice, from 46.5 ps, and 21.6 ps
+shorter; runs/slice_clock_tree.rst).
 
-The layout pictures of both levels, placed and routed, are in `doc/images/`,
-written by `flow/image.tcl` (`make LEVEL-image`).
+The layout pictures of both levels, placed and routed, and the top's clock
+nets alone (`doc/images/sorell_cmm_clock.png`) are in `doc/images/`, written
+by `flow/image.tcl` (`make LEVEL-image`).
