@@ -169,3 +169,8 @@ What the figures point to:
 
 Not run or not checked: the skew at FF and TT, the release run from a clean
 clone, and the hand-off views of this build (``make handoff``).
+
+The scan-shift simulation failed once on this top, because the bench's model
+of the kit's clock gate has only ICGx1 and ICGx3 and the balance now uses
+ICGx2 and ICGx5 too. models/kit_icg_sizes.v gives the other sizes, each
+behaving as ICGx1, and the check then ran.

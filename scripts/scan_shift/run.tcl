@@ -74,7 +74,7 @@ if {![info exists ::env(FLOW_HOME)]} {
   set ::env(FLOW_HOME) /opt/orfs/flow
 }
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach file {tb/kit_icg_model.v models/fakeram7_128x64.v models/fakeram_256x128.v rtl/cmm_rx_phy.v} {
+foreach file {tb/kit_icg_model.v models/kit_icg_sizes.v models/fakeram7_128x64.v models/fakeram_256x128.v rtl/cmm_rx_phy.v} {
   if {![file exists $file]} {
     fail "missing $file"
   }
@@ -174,7 +174,7 @@ set cycles [expr {$longest + 200}]
 set defines [expr {$level eq "sorell_cmm" ? "-DLEVEL_SORELL_CMM" : ""}]
 set phy [expr {$level eq "sorell_cmm" ? "rtl/cmm_rx_phy.v" : ""}]
 run_tool $out/compile.log 1800 iverilog -g2012 {*}$defines -s scan_shift_tb -o $out/scan_shift.vvp \
-  $out/kit_cells.v $out/physical_cells.v tb/kit_icg_model.v models/fakeram7_128x64.v models/fakeram_256x128.v \
+  $out/kit_cells.v $out/physical_cells.v tb/kit_icg_model.v models/kit_icg_sizes.v models/fakeram7_128x64.v models/fakeram_256x128.v \
   {*}$phy {*}$netlists scripts/scan_shift/scan_shift_tb.v
 run_tool $out/simulation.log 3600 vvp -n $out/scan_shift.vvp +cycles=$cycles
 
