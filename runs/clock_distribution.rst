@@ -174,3 +174,67 @@ The scan-shift simulation failed once on this top, because the bench's model
 of the kit's clock gate has only ICGx1 and ICGx3 and the balance now uses
 ICGx2 and ICGx5 too. models/kit_icg_sizes.v gives the other sizes, each
 behaving as ICGx1, and the check then ran.
+
+Before and after
+----------------
+
+``make clock-figures`` on the builds of release 1.0 (slice c3d65cc, top
+5b4b609) and of release 1.1 (slice 97361fc, top d4fa377 with the finish
+stage of 9577e52). Arrivals are at SS with the late derate, flat across both
+levels; power is at TT from ``make idle-power``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - top gated registers, mean (min to max)
+     - 949.1 ps (883.5 to 1,019.9)
+     - 797.5 ps (768.0 to 877.9)
+   * - top free-running registers
+     - 1,012.1 ps (977.8 to 1,133.4)
+     - 798.5 ps (776.2 to 823.9)
+   * - PHY clock pin
+     - 945.8 ps
+     - 772.2 ps
+   * - slices, means (all registers)
+     - 1,002.0 to 1,011.1 ps (983.4 to 1,038.9)
+     - 758.9 to 768.2 ps (747.7 to 779.5)
+   * - skew across both levels
+     - 249.9 ps
+     - 130.2 ps
+   * - OCV pessimism, worst cross-level setup path (SS)
+     - 92.8 ps (slack 6.4 ps)
+     - 76.0 ps (slack 33.7 ps)
+   * - OCV pessimism, worst cross-level hold path (FF)
+     - 47.1 ps (slack 20.6 ps)
+     - 27.2 ps (slack 46.2 ps)
+   * - clock buffers, top / slice
+     - 875 (316 dummy loads) / 559
+     - 265 (12 dummy loads) / 559
+   * - delay cells, top / slice
+     - 93 / 34
+     - 65 (51 in lines, 14 trims) / 28
+   * - clock wire, top / slice
+     - 14,030 um / 6,764 um
+     - 9,525 um / 6,758 um
+   * - hold buffers, top / slice
+     - 4,204 / 5,734
+     - 2,676 / 5,857
+   * - setup WNS at SS, top / slice (sign-off)
+     - +18.9 ps / +23.5 ps
+     - +28.0 ps / +9.0 ps
+   * - worst hold at FF, top / slice (sign-off)
+     - +10.3 ps / +4.8 ps
+     - -9.1 ps / +17.8 ps
+   * - full-load power, chip cells (clock)
+     - 60.193 mW (20.176 mW)
+     - 56.695 mW (16.543 mW)
+   * - idle power, chip cells (clock)
+     - 3.909 mW (3.375 mW), 6.5%
+     - 3.411 mW (2.797 mW), 6.0%
+
+The hold-buffer counts are instances named as the repair names them; they
+differ from the sum of the flow logs' counts in both builds, which was not
+traced.

@@ -54,9 +54,9 @@ eccd605.
 | static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | slice 0.42% VDD, 0.42% VSS; top 1.24% VDD, 1.22% VSS, 0.63% `VDD_PHY`; summed 1.66%, 1.63% and 0.63%, pass | both sign-off runs (ir); `make ir-sum` |
 | top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (28 passed; slack and clocks fail) | 9577e52, top sign-off run |
 | SLVT share | at most 35% of cells | 8.3% flat (slice 8.8%, top 1.8%) | `make vt-share` on both final builds |
-| scan chains | at most about 1,200 flops, balanced within 10% per level | slice 741, 742, 742; top chains shift through at both levels (21,107 scan flops, none off a chain); pass | `make scan-shift` on both final builds |
+| scan chains | at most about 1,200 flops, balanced within 10% per level | slice 741, 742, 742; top 1,102, 1,102, 1,103; all 27 chains shift through at the top (21,107 scan flops, none off a chain); pass at both levels | `make scan-shift` on both final builds |
 | skew across levels | 30 ps at SS | not met: 130.2 ps over both levels (top registers 768 to 878 ps, slice registers 748 to 780 ps, 22.5 ps inside each slice); 249.9 ps in release 1.0; runs/clock_distribution.rst | `make skew` on both final builds |
-| idle power | at most 15% of full load | IDLE_RESULT | `make idle-power` on both final builds |
+| idle power | at most 15% of full load | 6.0% for the chip (3.411 mW against 56.695 mW at TT; 3.909 and 60.193 mW in release 1.0), slice 5.3%; 85.0% of the chip's idle power is the free-running branches | `make idle-power` on both final builds |
 | flat timing, both levels | 0 ps or more | **not met**: setup -0.3 ps (func, SS, on the output `result_data[63]` behind a late result register), hold -9.4 ps (FF), +15.7 ps (SS), +0.6 ps (TT), both modes; every driver annotated | `make flat-timing` on both final builds |
 
 ## Releases
