@@ -386,15 +386,20 @@ slices as the spine allows.
 * Every gate stands at the centre of its registers and drives them through
   one level of leaf buffers, one for each 30 um bin of registers, so every
   gated register is the same number of stages below the tap. A bin of fewer
-  than eight registers joins its nearest neighbour.
+  than eight registers joins its nearest neighbour. A leaf drives at most 20
+  registers over at most 30 um: a larger or longer bin is cut along its
+  longer side into parts of equal count.
 * The tree builder makes the gated and free-running trees of each region
   from their sinks alone (``-clk_nets``), so the trunk, the lines and the
   leaves stay as drawn.
 * The lines, and then the sizes of the gates and the leaf buffers, bring
-  every group of registers to the mean slice register clock. A gate that is
-  still early at its smallest size gets one trim cell in front of its clock
-  pin, and a gate that is still late at its largest size moves one level up
-  its region's tree. There are no per-gate delay chains.
+  every group of registers to the mean slice register clock. No size is
+  taken that puts the slew over 60 ps at a register clock pin or over 80 ps
+  at a leaf buffer's input (SS, scaled global routes), and a cell over
+  either is made larger at the end. A gate that is still early at the
+  smallest size that its slew allows gets one trim cell in front of its
+  clock pin, and a gate that is still late at its largest size moves one
+  level up its region's tree. There are no per-gate delay chains.
 * The PHY clock pin has its own line from the first column's tap, long enough
   to meet the mean of the PHY interface registers.
 * Repair at routing leaves every clock net alone.
@@ -405,7 +410,10 @@ the slice's global-route clock arrivals to its extracted ones.
 
 The offset between the slice's insertion and the top's local levels is made
 once, in the region lines at the taps. The slice tree was also shortened
-from 417 to 396 ps, which takes about one delay buffer off every line.
+from 417 to 396 ps, which takes about one delay buffer off every line. The
+target takes the slice's insertion as flat timing of both levels gives it
+(379 ps), where a tap drives the slice pin, and not as the slice alone
+gives it behind its port driver (396 ps).
 
 Budget
 ~~~~~~

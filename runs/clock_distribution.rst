@@ -238,3 +238,116 @@ levels; power is at TT from ``make idle-power``.
 The hold-buffer counts are instances named as the repair names them; they
 differ from the sum of the flow logs' counts in both builds, which was not
 traced.
+
+Second top build: leaves that hold their slew
+---------------------------------------------
+
+The first build's sign-off misses (hold at FF, clock slew, port-register
+skew) all came from the 109 registers that its finish stage had buffered one
+by one. Those registers hung on 17 gated leaves of 21 to 75 registers whose
+boxes reached 96 um: merging the bins of fewer than eight registers had made
+them long, and the scaled global routes on which the tree stage measured
+slew read them lighter than extraction did.
+
+Splitting in the finish stage (tried, not kept as the fix)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The finish stage was first changed to split each such leaf into parts of at
+most 20 registers along the longer side of its box, each part at the centre
+of its registers. Placement estimates promised the registers 5 to 66 ps
+earlier; the routed database (own timing session on the top's extraction,
+SS) had them up to 90 ps later, because the gate nets now ran to parts up to
+40 um apart and the gates' output slew rose to 194 ps at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - leaf (gate)
+     - registers, mean before
+     - after the split, routed
+   * - ``u_distrib.g_map[7].g_station[3]``
+     - 66, 769.8 ps
+     - 845.6 to 862.2 ps
+   * - ``u_merge.u_output_gate``
+     - 75, 788.4 ps
+     - 842.5 to 856.2 ps
+   * - ``u_cfg.u_control_gate``
+     - 25, 805.0 ps
+     - 812.1 to 848.7 ps (117.8 ps of slew at SS on one part)
+
+That run was stopped before its sign-off. The split stays in the finish
+stage for a leaf still over the limit there, with the parts standing where
+the leaf stood, so that the gate's wire does not grow; in the build below it
+found nothing to split.
+
+At the tree stage
+~~~~~~~~~~~~~~~~~
+
+The leaves are now made small enough at the tree stage, and the balance keeps
+their slew:
+
+* a bin of more than 20 registers, or one longer than 30 um after merging, is
+  cut along its longer side into parts of equal count, of eight registers at
+  least (205 leaves, against 88);
+* a smaller size that takes the slew at the cell's loads over its limit is
+  undone once measured, and that size becomes the cell's smallest; the
+  limits are 60 ps at register clock pins and 80 ps at the leaf inputs that a
+  gate drives (SS, scaled global routes); a cell over either after the
+  balance is made larger;
+* a gate that is early at the smallest size its slew allows gets a trim cell;
+* the target takes the slice's flat insertion (379 ps) in place of the
+  slice's own (396 ps).
+
+Tree-stage trials, each judged on the tree stage's own report and stopped
+during routing, until the last:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - registers at the tree stage (SS, scaled global routes)
+     - finding
+   * - leaves of at most 20 registers and 30 um, target 379 ps
+     - 643.8 to 740.5 ps
+     - the balance took 67 leaves down to BUFx2 on up to 18 registers; slew
+       up to 83.4 ps at register clock pins, since its check looked only at
+       the slew before a step
+   * - and a smaller size undone when over the limit, with one limit of
+       60 ps for every cell
+     - 624.5 to 740.5 ps
+     - gates 40 to 60 ps early could be made neither smaller (their leaf
+       inputs over 48 ps) nor trimmed (not at the smallest size)
+   * - and a limit of 80 ps at a gate's leaf inputs
+     - 628.8 to 740.5 ps
+     - a gate kept at a floor size above the smallest still got no trim
+   * - and a trim at the smallest size the slew allows (built)
+     - 669.8 to 740.5 ps after the rounds, 652.9 to 740.5 ps after the final
+       slew sweep (17 size steps); slew 59.9 ps at the worst register clock
+       pin, 77.7 ps at the worst leaf input
+     - 1,804 hold buffers at the tree stage (2,268 in the first build)
+
+The latest group is still ``u_cfg.u_control_gate`` (57 registers, 35.5 ps
+late at ICGx5, the largest size), which the script did not move up its
+region's tree; the earliest are two distributor stations 35 to 37 ps early
+at ICGx2.
+
+Routing and finish of the second build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Global route: setup +11.0 ps. Detailed route: 18 markers, all on the
+  trunk (as in the first build), cleared by the finish stage's reroute.
+* Finish stage on extraction: setup +22.0 ps, hold +0.5 ps; no register
+  clock pin over 55 ps at TT, so no clock cell was split, sized or added;
+  44 hold buffers; after the full reroute, no marker.
+
+Top sign-off of the second build (``build/signoff/sorell_cmm``, 11:20,
+``SIGNOFF PASS``, 30 checks)::
+
+   setup  +28.9 ps (func, SS)    +203.3 ps (TT)   +270.6 ps (FF)
+   hold   +25.5 ps (SS)          +25.7 ps (TT)    +13.5 ps (FF), both modes
+   clock slew      47.4 ps at TT (limit 60), 0 of 3,310 pins over
+   port-register   22.0 ps at SS from the mean (limit 47.05), 0 of 98 over
+   clock power     2.820 mW in the sign-off's activity run (3.209 before)
+
+The first build had missed hold at FF by 9.1 ps, the clock slew by 6.9 ps
+and the port-register skew by 27 ps.

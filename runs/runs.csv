@@ -36,3 +36,5 @@ top_eco_4,sorell_cmm,derated views of the LVT slice,6_final,18.9,0.0,11.0,,0,161
 slice_branch_balance,cmm_slice,WINDOW 3,6_final,9.0,0.0,17.8,,0,9878,slice_clock_tree.rst
 top_cts_distribution,sorell_cmm,views of the balanced slice,4_cts,0.5,0.0,25.0,,not routed,161509,clock_distribution.rst
 top_final_distribution,sorell_cmm,views of the balanced slice,6_final,28.0,0.0,-9.1,,0,161591,clock_distribution.rst
+top_cts_leaves,sorell_cmm,views of the balanced slice,4_cts,-0.4,-0.4,23.7,,not routed,161482,clock_distribution.rst
+top_final_leaves,sorell_cmm,views of the balanced slice,6_final,28.9,0.0,13.5,,0,161535,clock_distribution.rst

@@ -118,8 +118,28 @@ proc bin_leaves {net prefix} {
     }
     set bins $full
   }
-  set index 0
+  # A bin of more than $cts(leaf_max) registers, or one that merging made
+  # longer than $cts(leaf_span) um, is cut along its longer side into parts
+  # of equal count, each of $cts(leaf_min) registers or more. The tree
+  # stage's slews come from scaled global routes; on extracted parasitics
+  # leaves of up to 75 registers and 96 um put 427 register clock pins over
+  # 55 ps at TT, all on leaves of 21 registers or more.
+  set parts {}
   dict for {bin members} $bins {
+    set count [llength $members]
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set groups [expr {max(int(ceil(double($count) / $::cts(leaf_max))), int(ceil(max($width, $height) / $::cts(leaf_span))))}]
+    set groups [expr {max(1, min($groups, $count / $::cts(leaf_min)))}]
+    set members [lsort -real -index [expr {$width >= $height ? 1 : 2}] $members]
+    for {set group 0} {$group < $groups} {incr group} {
+      lappend parts [lrange $members [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+    }
+  }
+  set index 0
+  foreach members $parts {
     set xs [lmap member $members {lindex $member 1}]
     set ys [lmap member $members {lindex $member 2}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
@@ -434,8 +454,21 @@ proc output_loads {inst output} {
   }
   return $loads
 }
+# The slew limit at a cell's loads: $cts(sink_slew) at registers, and
+# $cts(gate_slew) at the leaf buffers that a gate drives, which the limit on
+# register clock pins does not reach. With the register limit on the gates
+# too, gates 40 to 60 ps early could not be made smaller, nor trimmed.
+proc slew_limit {output} {
+  return [expr {$output eq "GCLK" ? $::cts(gate_slew) : $::cts(sink_slew)}]
+}
+
+# A smaller size that takes the slew at the cell's loads over its limit
+# is undone once measured, and the cell keeps the size above
+# it as its smallest: a step from BUFx3 to BUFx2 on 16 registers added over
+# 20 ps of slew, more than the room that the check before a step keeps.
+set size_floor [dict create]
 proc size_passes {} {
-  global cts cells cell_registers target
+  global cts cells cell_registers target size_floor
   for {set pass 0} {$pass < $cts(size_passes)} {incr pass} {
     set moved 0
     foreach level {gates leaves} tolerance [list $cts(gate_tolerance) $cts(leaf_tolerance)] {
@@ -450,13 +483,28 @@ proc size_passes {} {
         set index [lsearch -exact $sizes [$inst getMaster]]
         set next [expr {$error < 0 ? $index - 1 : $index + 1}]
         if {$next < 0 || $next >= [llength $sizes]} continue
-        if {$error < 0 && [worst_slew [output_loads $inst $output]] > $cts(sink_slew) - $cts(slew_step)} continue
-        lappend changes $inst [lindex $sizes $next]
+        if {$error < 0 && [dict exists $size_floor [$inst getName]] && $next < [dict get $size_floor [$inst getName]]} continue
+        if {$error < 0 && [worst_slew [output_loads $inst $output]] > [slew_limit $output] - $cts(slew_step)} continue
+        lappend changes [list $inst [lindex $sizes $next] $sizes $output [expr {$next < $index}]]
       }
       reroute {
-        foreach {inst master} $changes {
+        foreach change $changes {
+          lassign $change inst master
           resize $inst $master
           incr moved
+        }
+      }
+      set undo {}
+      foreach change $changes {
+        lassign $change inst master sizes output smaller
+        if {!$smaller || [worst_slew [output_loads $inst $output]] <= [slew_limit $output]} continue
+        set index [expr {[lsearch -exact $sizes $master] + 1}]
+        dict set size_floor [$inst getName] $index
+        lappend undo $inst [lindex $sizes $index]
+      }
+      if {[llength $undo]} {
+        reroute {
+          foreach {inst master} $undo { resize $inst $master }
         }
       }
     }
@@ -464,8 +512,40 @@ proc size_passes {} {
   }
 }
 
-# A gate still early at its smallest size gets one delay cell in front of its
-# clock pin, a step longer each round from the list $cts(trim_cells). A gate
+# SLEW SWEEP
+# A gate made smaller slows the edges at its leaves' inputs, so after the
+# balance every clock cell whose loads are over their limit takes a
+# larger size, at most $cts(size_passes) times.
+proc slew_sweep {} {
+  global cts cells
+  set total 0
+  for {set pass 0} {$pass < $cts(size_passes)} {incr pass} {
+    set changes {}
+    foreach entry $cells {
+      lassign $entry inst sizes output
+      if {[worst_slew [output_loads $inst $output]] <= [slew_limit $output]} continue
+      set index [lsearch -exact $sizes [$inst getMaster]]
+      if {$index < 0 || $index >= [llength $sizes] - 1} continue
+      lappend changes $inst [lindex $sizes [expr {$index + 1}]]
+    }
+    if {![llength $changes]} break
+    reroute {
+      foreach {inst master} $changes { resize $inst $master }
+    }
+    incr total [expr {[llength $changes] / 2}]
+  }
+  set worst {GCLK 0.0 Y 0.0}
+  foreach entry $cells {
+    lassign $entry inst sizes output
+    dict set worst $output [expr {max([dict get $worst $output], [worst_slew [output_loads $inst $output]])}]
+  }
+  puts [format "slew sweep: %d size steps, worst slew %.1f ps at the registers of a clock cell, %.1f ps at the loads of a gate" \
+    $total [dict get $worst Y] [dict get $worst GCLK]]
+}
+
+# A gate still early at its smallest size, or at the smallest that its
+# leaves' slew allows, gets one delay cell in front of its clock pin, a step
+# longer each round from the list $cts(trim_cells). A gate
 # still late at its largest size moves its clock pin one level up the
 # region's tree, unless that would leave it more than $cts(retap_reach) ps
 # early, which the sizes and trims could not make up.
@@ -521,7 +601,10 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
     if {![llength $registers]} continue
     set error [expr {[mean [lmap register $registers {pin_arrival $register}]] - $target}]
     set level [trim_level $pin]
-    if {$error < -$cts(trim_tolerance) && [$gate getMaster] eq $gate_min && $level < [llength $trim_masters]} {
+    set index [lsearch -exact $gate_sizes [$gate getMaster]]
+    set floor [expr {[dict exists $size_floor [$gate getName]] ? [dict get $size_floor [$gate getName]] : 0}]
+    set smallest [expr {$index <= $floor || [worst_slew [output_loads $gate GCLK]] > $cts(gate_slew) - $cts(slew_step)}]
+    if {$error < -$cts(trim_tolerance) && $smallest && $level < [llength $trim_masters]} {
       lappend changes $pin trim [expr {$level + 1}]
     } elseif {$error > $cts(trim_tolerance) && $level > 0} {
       lappend changes $pin trim [expr {$level - 1}]
@@ -548,6 +631,7 @@ for {set round 0} {$round < $cts(balance_rounds)} {incr round} {
   }
 }
 size_passes
+slew_sweep
 set arrivals [lmap pin [concat {*}[dict values $cell_registers]] {pin_arrival $pin}]
 puts [format "gate balance: registers %.1f to %.1f ps, target %.1f ps" \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]

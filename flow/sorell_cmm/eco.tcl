@@ -3,8 +3,8 @@
 # TIMING ECO
 # Global routes read some scan paths over 20 ps more hold than extraction
 # does, and a slice output into a clock gate enable 10 ps less setup. The
-# last misses are repaired here on extracted parasitics: one register's clock
-# slew by a buffer, setup by swapping cells for faster flavours of the same
+# last misses are repaired here on extracted parasitics: clock slew by
+# splitting leaf buffers, setup by swapping cells for faster flavours of the same
 # footprint, hold by delay buffers. Then the layout is routed again (see
 # DETAILED ROUTE). Extraction runs in a session of its own, because it drops
 # the router's patches from the database it reads, and the router then saw
@@ -127,13 +127,23 @@ if {$finish(eco_repair) && ($setup_slack < $finish(eco_setup_margin) || $hold_sl
   global_route -start_incremental
 
   # CLOCK SLEW
-  # A tree buffer that drives registers over the limit first takes a larger
-  # size of its own cell, which keeps its registers on their level of the
-  # balanced tree. This session reads the slow corner, so each pin's slow
-  # slew is held to the limit scaled by that pin's ratio of slow to typical
-  # slew. A register still over the limit then gets a buffer halfway along
-  # its wire.
-  set sizes [lmap name $cts(leaf_sizes) {kit_cell $name}]
+  # A register over the limit hangs on a leaf buffer whose wire and load
+  # extraction reads heavier than the tree stage's estimates. Such a leaf is
+  # split: its registers are cut into groups of at most
+  # $finish(eco_leaf_fanout) along the longer side of their box, and each
+  # group gets a leaf buffer of its own on the same gate net, so the
+  # registers keep their level of the balanced tree. The parts stand where
+  # the leaf stood: parts placed at their groups' centres lengthened the
+  # gate's wire, and on the routed top the gates' slews rose to 194 ps at SS
+  # and their registers came up to 90 ps later. The leaf keeps no wire of its
+  # own, since the extracted parasitics of the old net would be read over
+  # the new ones.
+  #
+  # Any other driver takes a larger size of its own cell. This session reads
+  # the slow corner, so each pin's slow slew is held to the limit scaled by
+  # that pin's ratio of slow to typical slew. A register still over the
+  # limit then gets a buffer halfway along its wire; each such buffer puts
+  # its register one stage late, so their count is printed.
   set drivers [dict create]
   set typical_slew [dict create]
   foreach entry $slow_clock_pins {
@@ -145,9 +155,89 @@ if {$finish(eco_repair) && ($setup_slack < $finish(eco_setup_margin) || $hold_sl
     dict lappend drivers [get_full_name [get_cells -of_objects $driver]] [list $name $target]
     dict set typical_slew $name $slew
   }
+
+  proc eco_leaf_size {count} {
+    set size [lindex $::cts(leaf_sizes) end]
+    foreach {limit name} $::cts(leaf_fanout) {
+      if {$count <= $limit} { set size $name; break }
+    }
+    set index [expr {[lsearch -exact $::cts(leaf_sizes) $size] + $::finish(eco_leaf_step)}]
+    return [lindex $::cts(leaf_sizes) [expr {min($index, [llength $::cts(leaf_sizes)] - 1)}]]
+  }
+  proc eco_split_leaf {leaf} {
+    set block [ord::get_db_block]
+    set name [$leaf getName]
+    set master [[$leaf getMaster] getName]
+    if {![regexp {^BUF[^_]+(_.+)$} $master -> suffix]} { error "eco: leaf $name is a $master, not a buffer" }
+    set input [[$leaf findITerm A] getNet]
+    set output [[$leaf findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm [um $x] [um $y]]
+      }
+    }
+    set count [llength $sinks]
+    set groups [expr {max(2, int(ceil(double($count) / $::finish(eco_leaf_fanout))))}]
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sinks [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set input_held [$input isDoNotTouch]
+    $input setDoNotTouch 0
+    $output setDoNotTouch 0
+    $leaf setDoNotTouch 0
+    foreach sink $sinks { [lindex $sink 0] disconnect }
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm Y] disconnect
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $output
+    set sizes {}
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $sinks [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+      set size [eco_leaf_size [llength $members]]
+      set buffer [odb::dbInst_create $block [find_master $size$suffix] ${name}_s$group]
+      $buffer setLocation $leaf_x $leaf_y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $input
+      set net [odb::dbNet_create $block ${name}_s${group}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      foreach member $members { [lindex $member 0] connect $net }
+      $buffer setDoNotTouch 1
+      $net setDoNotTouch 1
+      lappend sizes "[llength $members] on $size"
+    }
+    $input setDoNotTouch $input_held
+    puts "eco: leaf $name ($master, $count registers, [format "%.0f x %.0f" $width $height] um) split into [join $sizes {, }]"
+    return $groups
+  }
+
+  set split 0
+  set added_leaves 0
+  set others [dict create]
+  dict for {cell pins} $drivers {
+    set db_inst [sta::sta_to_db_inst [get_cells $cell]]
+    if {[string match BUF* [[$db_inst getMaster] getName]]} {
+      incr added_leaves [eco_split_leaf $db_inst]
+      incr split
+    } else {
+      dict set others $cell $pins
+    }
+  }
+  puts "eco: $split leaf buffers split into $added_leaves for the slew"
+
+  set sizes [lmap name $cts(leaf_sizes) {kit_cell $name}]
   set resized 0
   set remaining {}
-  dict for {cell pins} $drivers {
+  estimate_parasitics -placement
+  foreach corner $cts(corners) {
+    read_spef -corner $corner $out/eco.spef
+  }
+  dict for {cell pins} $others {
     set inst [get_cells $cell]
     set db_inst [sta::sta_to_db_inst $inst]
     set index [lsearch -exact $sizes [get_property $inst ref_name]]
@@ -169,7 +259,7 @@ if {$finish(eco_repair) && ($setup_slack < $finish(eco_setup_margin) || $hold_sl
       incr resized
     }
   }
-  puts "eco: $resized clock buffer sizes raised for the slew; [llength $remaining] register clock pins still over"
+  puts "eco: $resized clock driver sizes raised for the slew; [llength $remaining] register clock pins still over, each to get a buffer of its own"
   estimate_parasitics -placement
   foreach corner $cts(corners) {
     read_spef -corner $corner $out/eco.spef

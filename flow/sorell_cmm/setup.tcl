@@ -110,7 +110,7 @@ set place(max_wire_length) 100           ;# um, planned repeater spacing of the 
 # CLOCK TREE
 set cts(corners) {slow fast}
 set cts(hold_margin) 25                  ;# ps, 35 took over 3,000 hold endpoints and ran out of buffers
-set cts(slice_latency) 396               ;# ps, mean slice register clock behind its pin at SS with the late derate
+set cts(slice_latency) 379               ;# ps, mean slice register clock behind its pin at SS with the late derate, flat with the top's tap driving the pin
 set cts(wire_rc_scale) {0.77 0.68}       ;# extracted over estimated clock wire resistance and capacitance (slice)
 set cts(trunk_buffer) BUFx16f
 set cts(repeater_distance) 80.0           ;# um
@@ -125,6 +125,7 @@ set cts(buffers) {BUFx4 BUFx8 BUFx12}
 set cts(leaf_diameter) 30                 ;# um
 set cts(leaf_span) 30                     ;# um, bin of a gated leaf
 set cts(leaf_min) 8                       ;# registers in a leaf of its own
+set cts(leaf_max) 20                      ;# registers at most on one leaf
 set cts(leaf_fanout) {8 BUFx2 16 BUFx3 24 BUFx4 40 BUFx5 64 BUFx6f}
 set cts(leaf_sizes) {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
 set cts(leaf_buffer) BUFx8               ;# clock slew repair in the finish stage
@@ -139,7 +140,8 @@ set cts(late_tolerance) 15                ;# ps
 set cts(retap_reach) 12                   ;# ps
 set cts(size_passes) 4
 set cts(balance_rounds) 8
-set cts(sink_slew) 70                     ;# ps at SS, about 52 ps at TT against the 60 ps limit
+set cts(gate_slew) 80                     ;# ps at SS at the leaf buffers a gate drives
+set cts(sink_slew) 60                     ;# ps at SS on scaled global routes, about 45 ps at TT against the 60 ps limit; extraction reads the leaves slower
 set cts(slew_step) 12                     ;# ps, room kept for one size step
 set cts(phy_tolerance) 8                  ;# ps, within the 10 ps of the PHY leaf branch
 set cts(delay_limit) 40
@@ -166,5 +168,7 @@ set finish(eco_setup_margin) 15           ;# ps
 set finish(eco_hold_margin) 20            ;# ps
 set finish(eco_hold_cell) BUFx2           ;# about 11 ps at FF
 set finish(eco_clock_slew) 55             ;# ps at TT, 5 ps inside the clock slew limit
+set finish(eco_leaf_fanout) 20            ;# registers at most on each part of a split leaf
+set finish(eco_leaf_step) 1               ;# sizes above the tree stage's size for a part's fanout
 set finish(eco_route_attempts) 3
 set finish(eco_route) full               ;# full or incremental (see eco.tcl)
