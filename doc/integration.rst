@@ -10,10 +10,11 @@ floorplan, clocking and power plan in *Sorell-CMM design specification*.
 Release 1.0 passes the sign-off command with ``SIGNOFF PASS`` at both
 levels, and every figure here comes from its builds (slice c3d65cc with its
 views of 82288d9, top 5b4b609) unless it names release 1.1. Release 1.1
-changes the clock distribution and the slice views. Its slice passes, and
-its top does not yet (hold at FF, port-register skew and clock slew, see
-Known limits), so it is not the release to integrate. One check of our own
-across both levels, skew, does not pass in either release.
+changes the clock distribution and the slice views. Both its levels pass
+(slice 97361fc, top 66ff7e5), but its release run from a clean clone has not
+been made for that top and its hand-off views were not written, so it is not
+yet the release to integrate. One check of our own across both levels, skew,
+does not pass in either release.
 The runs are:
 
 .. list-table::
@@ -192,13 +193,13 @@ chip delivers no separate clock to the PHY.
      - release 1.1
      - release 1.0
    * - SS
-     - 745.7
+     - 719.6
      - 893.9
    * - TT
-     - 543.0
+     - 522.2
      - 642.1
    * - FF
-     - 426.3
+     - 408.0
      - 495.9
 
 The mean is taken over the 3,310 top registers, with the slices as their
@@ -206,8 +207,8 @@ Liberty views, and it is the arrival that the constraints reference. It comes
 from the clocks check of each release's top sign-off run (figures
 ``clock_arrival_clk_func_SS_ns`` and so on). Timed flat across both levels at
 SS with late arrivals (``make skew``), the 1.1 build's top registers arrive
-between 768.0 and 877.9 ps, the slice registers between 747.7 and 779.5 ps,
-and the PHY clock pin at 772.2 ps (release 1.0: 883.5 to 1,133.4 ps, 983.4
+between 734.4 and 831.5 ps, the slice registers between 743.1 and 776.2 ps,
+and the PHY clock pin at 762.5 ps (release 1.0: 883.5 to 1,133.4 ps, 983.4
 to 1,038.9 ps and 945.8 ps). The hand-off views of the 1.1 build were not
 written, so its Liberty tree paths are not given here.
 
@@ -453,13 +454,8 @@ Known limits
    * - item
      - figure
      - run
-   * - release 1.1 top sign-off
-     - hold -9.1 ps at FF on 4 endpoints, port-register clock skew 74.1 ps
-       against 47.05 ps, clock slew 66.9 ps against 60 ps at TT on 40 pins,
-       all behind the clock buffers that its finish stage added
-     - ``sorell_cmm`` of release 1.1
    * - clock skew across both levels
-     - 130.2 ps at SS over 21,135 register clock pins in release 1.1
+     - 97.1 ps at SS over 21,135 register clock pins in release 1.1
        (249.9 ps in 1.0), against 30 ps, with 22.5 ps inside the slice
        alone
      - own-checks

@@ -351,3 +351,28 @@ Top sign-off of the second build (``build/signoff/sorell_cmm``, 11:20,
 
 The first build had missed hold at FF by 9.1 ps, the clock slew by 6.9 ps
 and the port-register skew by 27 ps.
+
+Own checks of the second build (slice 97361fc, top 66ff7e5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make skew`` at SS::
+
+   group        sinks    min ps   mean ps    max ps
+   top           3310     734.4     769.7     831.5
+   u_phy            1     762.5     762.5     762.5
+   u_slice0      2228     745.0     756.1     767.4
+   u_slice2      2228     753.7     764.9     776.2
+   u_slice7      2228     751.9     763.0     774.3
+   skew across both levels: 97.1 ps over 21135 sinks (limit 30.0 ps)
+
+(three of the eight slice rows shown). The fifth attempt misses the 30 ps
+at 97.1 ps (130.2 ps in the first build, 249.9 ps in release 1.0). The top
+mean now lies 5 to 15 ps after the slice means, against about 35 ps before.
+On the top's own extraction (SS, late derate) the latest top registers are
+the 57 of ``u_cfg.u_control_gate`` (830.8 to 832.3 ps), the group that the
+balance left 35.5 ps late at ICGx5; the eight slice pins spread 10.6 ps
+(375.4 to 386.1 ps).
+
+``make ir-sum``: VDD 1.658%, VSS 1.629%, ``VDD_PHY`` 0.627% against 2.5%
+(pass). ``make vt-share``: SLVT 8.3% flat (pass). ``make scan-shift``: all
+27 chains shift through at the top (pass).

@@ -12,6 +12,44 @@ Since then the top was rebuilt on the slice views with derated checks
 clone built that state; its section follows. The rest of this record is
 the release build of f1ed643.
 
+Release 1.1: clean clone of 20632ad (the first release 1.1 top)
+--------------------------------------------------------------
+
+A clean clone of 20632ad (``/var/cache/sorell_release3``), started at 07:14
+in a shell with only ``PATH`` and an empty ``HOME``, running
+``make release SIGNOFF_JOBS=6`` at a lower priority while the working builds
+ran beside it. Nothing was pulled into it and it was not interrupted. The
+thread counts come from each level's setup (four for the slice, eight for
+the top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - when
+     - step
+     - outcome
+   * - 07:14 to 08:04
+     - slice to GDS and its three views
+     - ``6_final.odb`` (MD5 5477ab55929d) and the slow, typical and fast
+       views with the same MD5 as the working build of 97361fc and a9b9ab4
+   * - 08:04 to 10:33
+     - top to GDS
+     - ``6_final.odb`` (d1be4220c63e) and ``6_final.v`` (5e1f7742f0b1) with
+       the same MD5 as the working build of the first release 1.1 top
+       (d4fa377, finish stage 9577e52)
+   * - from 10:33
+     - sign-off runs with the release bars, then the own checks
+     - still running when this was written (the slice's run had passed its
+       mutants check at 11:30); that top is known to miss hold at FF, the
+       clock slew and the port-register skew, so the run is to end with an
+       error status
+
+This shows that a clean clone rebuilds both levels bit for bit at the pinned
+thread counts, on a machine with other load. It does not cover the top that
+release 1.1 now uses (66ff7e5, rebuilt from its tree stage): no clean clone
+has built that top.
+
 Second clean clone: slice views of 82288d9, top of 5b4b609
 -----------------------------------------------------------
 

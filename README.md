@@ -11,15 +11,15 @@ the receive PHY. The top (`sorell_cmm`) holds the PHY interface, the
 distributor, the configuration decoder and the result merger, and returns one
 96-bit result per cycle, 13 cycles after the candidate leaves the PHY.
 
-**Status: release 1.0 is signed off; release 1.1 is not yet.** Release 1.0
-(slice c3d65cc, top 5b4b609, records eccd605) ends `SIGNOFF PASS` at both
-levels, also from a clean clone with the release bars (runs/release.rst).
-Release 1.1 redesigns the clock distribution (runs/clock_distribution.rst).
-Its slice (built at 97361fc) ends `SIGNOFF PASS` with a tighter and shorter
-tree. Its top (clock at d4fa377, finish stage at 9577e52) does not: hold at
-FF misses by 9.1 ps on 4 endpoints, and 20 result port registers and 40
-register clock pins miss the port-skew and clock-slew limits, all behind the
-clock buffers that the finish stage added (see Open and `signoff/pending`).
+**Status: release 1.0 is signed off and released; release 1.1 signs off at
+both levels but is not yet released.** Release 1.0 (slice c3d65cc, top
+5b4b609, records eccd605) ends `SIGNOFF PASS` at both levels, also from a
+clean clone with the release bars (runs/release.rst). Release 1.1 redesigns
+the clock distribution (runs/clock_distribution.rst). Its slice (built at
+97361fc) and its top (built at 66ff7e5) each end `SIGNOFF PASS`. The skew
+across both levels is 97.1 ps against 30 ps (249.9 ps in release 1.0), and
+the one clean-clone `make release` of a release 1.1 commit with this top has
+not been run (see Open and `signoff/pending`).
 RTL freeze is declared (see Freeze).
 
 ![routed top level](doc/images/sorell_cmm_routed.png)
@@ -31,9 +31,9 @@ Figures name the commit and the run that made them. Runs are described in
 "Estimate" marks a figure that rests on the SRAMs' typical-only views. The
 table gives the release 1.1 builds: the slice built at commit 97361fc
 (`make cmm_slice-final`) with its views at a9b9ab4 (`make cmm_slice-views`),
-and the top whose tree stage is d4fa377 and whose finish stage is 9577e52
-(`make sorell_cmm-final`), each from committed files; the sign-off runs are
-`build/signoff/cmm_slice` and `build/signoff/sorell_cmm` of those builds.
+and the top built at 66ff7e5 (`make sorell_cmm-final`), each from committed
+files; the sign-off runs are `build/signoff/cmm_slice` and
+`build/signoff/sorell_cmm` of those builds.
 Release 1.0's figures are in the Releases table below and in the README of
 eccd605.
 
@@ -43,28 +43,28 @@ eccd605.
 | latency, PHY pins to result | at most 14 cycles | 13 | same |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% and 100%; both levels pass the mutants check | both sign-off runs |
 | cells per slice (synthesis) | planned 22,000, at most 33,000 | 14,768 at `WINDOW` 3 | 97361fc, slice sign-off run (size) |
-| cells at the top (synthesis) | planned 14,000, at most 21,000 | 8,220 | 9577e52, top sign-off run (size) |
+| cells at the top (synthesis) | planned 14,000, at most 21,000 | 8,220 | 66ff7e5, top sign-off run (size) |
 | slice outline | 124.416 x 149.040 um, at most 18,545 um2 | 124.416 x 149.040 um, 18,543 um2 | 97361fc, slice sign-off run (goals) |
 | slice timing, every mode and corner | 0 ps or more | setup +9.0 ps, hold +17.8 ps (estimate) | 97361fc, slice sign-off run |
 | slice layout, DRC, LVS, static drop | clean; 0.7% | pass; drop 0.42% VDD, 0.42% VSS | same |
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | same |
-| top timing, every mode and corner | 0 ps or more | **not met**: setup +28.0 ps (func, SS); hold -9.1 ps at FF on 4 endpoints, +16.9 ps (SS), +1.4 ps (TT) | 9577e52, top sign-off run |
+| top timing, every mode and corner | 0 ps or more | setup +28.9 ps (func, SS); hold +13.5 ps (FF), +25.5 ps (SS), +25.7 ps (TT), both modes | 66ff7e5, top sign-off run |
 | top layout, DRC, LVS | clean | DRC, LVS and routing pass; no short, no router marker | same |
-| top electrical and clocks | limits of the sign-off configuration; clock slew 60 ps at TT; port registers within 47.05 ps of the mean | electrical pass; **not met**: clock slew 66.9 ps at TT on 40 pins, port-register skew 74.1 ps at SS on 20 of 98 | same |
+| top electrical and clocks | limits of the sign-off configuration; clock slew 60 ps at TT; port registers within 47.05 ps of the mean | electrical pass; clock slew 47.4 ps at TT; port registers within 22.0 ps at SS | same |
 | static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | slice 0.42% VDD, 0.42% VSS; top 1.24% VDD, 1.22% VSS, 0.63% `VDD_PHY`; summed 1.66%, 1.63% and 0.63%, pass | both sign-off runs (ir); `make ir-sum` |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (28 passed; slack and clocks fail) | 9577e52, top sign-off run |
-| SLVT share | at most 35% of cells | 8.3% flat (slice 8.8%, top 1.8%) | `make vt-share` on both final builds |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | 66ff7e5, top sign-off run |
+| SLVT share | at most 35% of cells | 8.3% flat (slice 8.8%, top 1.4%) | `make vt-share` on both final builds |
 | scan chains | at most about 1,200 flops, balanced within 10% per level | slice 741, 742, 742; top 1,102, 1,102, 1,103; all 27 chains shift through at the top (21,107 scan flops, none off a chain); pass at both levels | `make scan-shift` on both final builds |
-| skew across levels | 30 ps at SS | not met: 130.2 ps over both levels (top registers 768 to 878 ps, slice registers 748 to 780 ps, 22.5 ps inside each slice); 249.9 ps in release 1.0; runs/clock_distribution.rst | `make skew` on both final builds |
+| skew across levels | 30 ps at SS | not met: 97.1 ps over both levels (top registers 734 to 832 ps, slice registers 743 to 776 ps, 22.5 ps inside each slice); 130.2 ps in the first release 1.1 build, 249.9 ps in release 1.0; runs/clock_distribution.rst | `make skew` on both final builds |
 | idle power | at most 15% of full load | 6.0% for the chip (3.411 mW against 56.695 mW at TT; 3.909 and 60.193 mW in release 1.0), slice 5.3%; 85.0% of the chip's idle power is the free-running branches | `make idle-power` on both final builds |
-| flat timing, both levels | 0 ps or more | **not met**: setup -0.3 ps (func, SS, on the output `result_data[63]` behind a late result register), hold -9.4 ps (FF), +15.7 ps (SS), +0.6 ps (TT), both modes; every driver annotated | `make flat-timing` on both final builds |
+| flat timing, both levels | 0 ps or more | setup +26.4 ps (func, SS), hold +13.3 ps (FF), +24.2 ps (SS), +25.0 ps (TT), both modes; every driver annotated; pass | `make flat-timing` on both final builds |
 
 ## Releases
 
 | release | builds | records | sign-off | skew | state |
 |---|---|---|---|---|---|
 | 1.0 | slice c3d65cc (`make cmm_slice-final`, four threads) with views at 82288d9; top 5b4b609 (`make sorell_cmm-final THREADS=8`, from before the thread count was pinned) | eccd605 | **SIGNOFF PASS** at both levels, also from a clean clone with the release bars, on databases with the same MD5 (runs/release.rst) | 249.9 ps | released |
-| 1.1 | slice 97361fc with views at a9b9ab4; top d4fa377, finish stage 9577e52 (each level's thread count pinned in its setup) | this commit | slice **SIGNOFF PASS**; top **SIGNOFF FAIL** (hold at FF, clock slew, port-register skew) | 130.2 ps | not released: the top does not sign off, and the one uninterrupted `make release` from a clean clone was not run |
+| 1.1 | slice 97361fc with views at a9b9ab4; top 66ff7e5 (each level's thread count pinned in its setup) | this commit | **SIGNOFF PASS** at both levels | 97.1 ps | not released: no clean clone has built this top; a clean clone of 20632ad rebuilt the slice and the first 1.1 top bit for bit (runs/release.rst) |
 
 ## Layout
 
@@ -120,18 +120,16 @@ failing test; CI runs the bench, coverage and mutants on every change
 
 ## Open
 
-* The release 1.1 top does not sign off. Hold at FF misses by 9.1 ps on 4
-  endpoints, the clock slew is 66.9 ps at TT on 40 register clock pins
-  against 60 ps, and 20 result port registers sit up to 74.1 ps from the
-  mean against 47.05 ps. All three come from the finish stage, which put a
-  buffer in front of each of 109 register clock pins that were over the
-  slew limit on its extraction (runs/clock_distribution.rst). They stand in
-  `signoff/pending`.
-* Skew across both levels is 130.2 ps against 30 ps (`make skew`, release
-  1.1 builds; 249.9 ps in release 1.0), after four attempts. The record
-  gives the share of each stage of the budget.
-* The one uninterrupted `make release` from a clean clone at a release
-  commit has not been run for release 1.1.
+* Skew across both levels is 97.1 ps against 30 ps (`make skew`, release
+  1.1 builds; 130.2 ps in the first 1.1 build, 249.9 ps in release 1.0),
+  after five attempts. The latest top registers are one gate group that the
+  balance left 35.5 ps late at its largest size, and the slice registers
+  spread 22.5 ps inside each slice (runs/clock_distribution.rst).
+* No clean clone has built the release 1.1 top of 66ff7e5 with
+  `make release`. A clean clone of 20632ad, uninterrupted, rebuilt the slice
+  and the first release 1.1 top with the same MD5 as the working builds;
+  its sign-off runs and own checks were still running when this was
+  recorded, and that top does not sign off (runs/release.rst).
 * The hand-off views of the release 1.1 builds were not written
   (`make handoff`); `runs/handoff_manifest.csv` is release 1.0's.
 * `WINDOW` 2 is tested by the project's own target (`make bench-window2`),
@@ -150,7 +148,10 @@ views carry clock-slew tables and an early copy of each output arc, which
 closed the 12.5 ps between flat timing and the top's sign-off on the worst
 boundary path (runs/slice_view_boundary.rst); the slice tree is balanced
 after the tree builder (22.5 ps inside the slice, from 46.5 ps, and 21.6 ps
-shorter; runs/slice_clock_tree.rst).
+shorter; runs/slice_clock_tree.rst); the top's leaves hold their slew on
+extraction (at most 20 registers over 30 um, sizes that keep the slew), which
+removed the finish stage's per-register clock buffers and with them the
+top's hold, clock-slew and port-skew misses (runs/clock_distribution.rst).
 
 The layout pictures of both levels, placed and routed, and the top's clock
 nets alone (`doc/images/sorell_cmm_clock.png`) are in `doc/images/`, written
