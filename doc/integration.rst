@@ -11,9 +11,9 @@ Release 1.0 passes the sign-off command with ``SIGNOFF PASS`` at both
 levels, and every figure here comes from its builds (slice c3d65cc with its
 views of 82288d9, top 5b4b609) unless it names release 1.1. Release 1.1
 changes the clock distribution and the slice views. Both its levels pass
-(slice 97361fc, top 66ff7e5), but its release run from a clean clone has not
-been made for that top and its hand-off views were not written, so it is not
-yet the release to integrate. One check of our own across both levels, skew,
+(slice 97361fc, top 66ff7e5), and its hand-off views are written
+(``runs/handoff_manifest.csv``), but no release run from a clean clone has
+built that top, so it is not yet the release to integrate. One check of our own across both levels, skew,
 does not pass in either release.
 The runs are:
 
@@ -209,8 +209,8 @@ from the clocks check of each release's top sign-off run (figures
 SS with late arrivals (``make skew``), the 1.1 build's top registers arrive
 between 734.4 and 831.5 ps, the slice registers between 743.1 and 776.2 ps,
 and the PHY clock pin at 762.5 ps (release 1.0: 883.5 to 1,133.4 ps, 983.4
-to 1,038.9 ps and 945.8 ps). The hand-off views of the 1.1 build were not
-written, so its Liberty tree paths are not given here.
+to 1,038.9 ps and 945.8 ps). The Liberty tree paths of the 1.1 hand-off
+views are not given here.
 
 Port budgets
 ------------

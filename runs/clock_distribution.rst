@@ -376,3 +376,48 @@ balance left 35.5 ps late at ICGx5; the eight slice pins spread 10.6 ps
 ``make ir-sum``: VDD 1.658%, VSS 1.629%, ``VDD_PHY`` 0.627% against 2.5%
 (pass). ``make vt-share``: SLVT 8.3% flat (pass). ``make scan-shift``: all
 27 chains shift through at the top (pass).
+``make flat-timing``: setup +26.4 ps (func, SS), hold +13.3 ps (FF), +24.2 ps
+(SS), +25.0 ps (TT), both modes, every driver annotated (pass; the first
+build failed at -0.3 and -9.4 ps). ``make idle-power``: 6.1% of full load
+for the chip (3.417 mW against 56.251 mW at TT; pass).
+
+``make clock-figures`` on the second build, beside the first (the table
+above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first 1.1 build
+     - second 1.1 build (top 66ff7e5)
+   * - top gated registers, mean (min to max)
+     - 797.5 ps (768.0 to 877.9)
+     - 769.6 ps (734.4 to 831.5)
+   * - top free-running registers
+     - 798.5 ps (776.2 to 823.9)
+     - 771.3 ps (763.7 to 790.0)
+   * - PHY clock pin
+     - 772.2 ps
+     - 762.5 ps
+   * - OCV pessimism, worst cross-level setup path (SS)
+     - 76.0 ps (slack 33.7 ps)
+     - 76.5 ps (slack 26.4 ps)
+   * - OCV pessimism, worst cross-level hold path (FF)
+     - 27.2 ps (slack 46.2 ps)
+     - 28.1 ps (slack 72.4 ps)
+   * - clock buffers / delay cells, top
+     - 265 / 65
+     - 275 / 75
+   * - clock wire, top
+     - 9,525 um
+     - 9,268 um
+   * - hold buffers, top
+     - 2,676
+     - 2,101
+   * - full-load and idle power, chip cells (clock)
+     - 56.695 mW (16.543), 3.411 mW (2.797)
+     - 56.251 mW (16.154), 3.417 mW (2.807)
+
+The script failed once on this build: the worst hold path through a slice
+pin at FF started at the top port ``scan_in[11]``, which it took for a
+register. It now passes over paths from or to a port.

@@ -158,12 +158,16 @@ if {[llength [info commands ord::get_db_block]]} {
   }
 
   # A cross-level path starts in a slice and ends at the top, or the reverse,
-  # so it passes a slice pin. The clock pin is left out.
+  # so it passes a slice pin. The clock pin is left out. A path from or to a
+  # port of the top is no register-to-register path and is passed over (on
+  # the second release 1.1 build the worst hold path through a slice pin at
+  # FF started at the port scan_in[11]).
   proc cross_level_path {delay} {
     set pins [lsearch -all -inline -not -glob [lmap pin [get_pins u_slice*/*] {get_full_name $pin}] */clk]
     foreach path [find_timing_paths -path_delay $delay -through [get_pins $pins] -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
       set start [get_full_name [get_property $path startpoint]]
       set end [get_full_name [get_property $path endpoint]]
+      if {[llength [get_ports -quiet $start]] || [llength [get_ports -quiet $end]]} continue
       if {[regexp {^u_slice\d+/} $start] != [regexp {^u_slice\d+/} $end]} {
         return [list $start $end [get_property $path slack]]
       }

@@ -56,7 +56,7 @@ eccd605.
 | SLVT share | at most 35% of cells | 8.3% flat (slice 8.8%, top 1.4%) | `make vt-share` on both final builds |
 | scan chains | at most about 1,200 flops, balanced within 10% per level | slice 741, 742, 742; top 1,102, 1,102, 1,103; all 27 chains shift through at the top (21,107 scan flops, none off a chain); pass at both levels | `make scan-shift` on both final builds |
 | skew across levels | 30 ps at SS | not met: 97.1 ps over both levels (top registers 734 to 832 ps, slice registers 743 to 776 ps, 22.5 ps inside each slice); 130.2 ps in the first release 1.1 build, 249.9 ps in release 1.0; runs/clock_distribution.rst | `make skew` on both final builds |
-| idle power | at most 15% of full load | 6.0% for the chip (3.411 mW against 56.695 mW at TT; 3.909 and 60.193 mW in release 1.0), slice 5.3%; 85.0% of the chip's idle power is the free-running branches | `make idle-power` on both final builds |
+| idle power | at most 15% of full load | 6.1% for the chip (3.417 mW against 56.251 mW at TT; 3.909 and 60.193 mW in release 1.0), slice 5.3%; 85.1% of the chip's idle power is the free-running branches | `make idle-power` on both final builds |
 | flat timing, both levels | 0 ps or more | setup +26.4 ps (func, SS), hold +13.3 ps (FF), +24.2 ps (SS), +25.0 ps (TT), both modes; every driver annotated; pass | `make flat-timing` on both final builds |
 
 ## Releases
@@ -130,8 +130,6 @@ failing test; CI runs the bench, coverage and mutants on every change
   and the first release 1.1 top with the same MD5 as the working builds;
   its sign-off runs and own checks were still running when this was
   recorded, and that top does not sign off (runs/release.rst).
-* The hand-off views of the release 1.1 builds were not written
-  (`make handoff`); `runs/handoff_manifest.csv` is release 1.0's.
 * `WINDOW` 2 is tested by the project's own target (`make bench-window2`),
   because `signoff` builds the design once and a second bench with a define
   ran against the `WINDOW` 3 netlist.
@@ -148,7 +146,9 @@ views carry clock-slew tables and an early copy of each output arc, which
 closed the 12.5 ps between flat timing and the top's sign-off on the worst
 boundary path (runs/slice_view_boundary.rst); the slice tree is balanced
 after the tree builder (22.5 ps inside the slice, from 46.5 ps, and 21.6 ps
-shorter; runs/slice_clock_tree.rst); the top's leaves hold their slew on
+shorter; runs/slice_clock_tree.rst); the hand-off views of the release 1.1
+builds are written (`make handoff` at 1690a97, its SDC and GDS checks passed;
+manifest in `runs/handoff_manifest.csv`); the top's leaves hold their slew on
 extraction (at most 20 registers over 30 um, sizes that keep the slew), which
 removed the finish stage's per-register clock buffers and with them the
 top's hold, clock-slew and port-skew misses (runs/clock_distribution.rst).
