@@ -38,12 +38,17 @@ the top).
      - ``6_final.odb`` (d1be4220c63e) and ``6_final.v`` (5e1f7742f0b1) with
        the same MD5 as the working build of the first release 1.1 top
        (d4fa377, finish stage 9577e52)
-   * - from 10:33
-     - sign-off runs with the release bars, then the own checks
-     - still running when this was written (the slice's run had passed its
-       mutants check at 11:30); that top is known to miss hold at FF, the
-       clock slew and the port-register skew, so the run is to end with an
-       error status
+   * - 10:33 to about 11:50
+     - sign-off runs with the release bars
+     - slice ``SIGNOFF PASS`` (28 checks); top ``SIGNOFF FAIL`` on slack and
+       clocks, with the working build's figures to the last digit (setup
+       +28.0 ps, hold -9.1 ps at FF, clock slew 66.9 ps, port-register skew
+       74.1 ps)
+   * - from about 11:50
+     - model, bench at ``WINDOW`` 2, four-state, scan shift, own checks
+     - four-state and scan shift PASS; the own checks were still running when
+       this was written. ``make release`` ends with an error status, since
+       that top does not sign off
 
 This shows that a clean clone rebuilds both levels bit for bit at the pinned
 thread counts, on a machine with other load. It does not cover the top that

@@ -127,9 +127,9 @@ failing test; CI runs the bench, coverage and mutants on every change
   spread 22.5 ps inside each slice (runs/clock_distribution.rst).
 * No clean clone has built the release 1.1 top of 66ff7e5 with
   `make release`. A clean clone of 20632ad, uninterrupted, rebuilt the slice
-  and the first release 1.1 top with the same MD5 as the working builds;
-  its sign-off runs and own checks were still running when this was
-  recorded, and that top does not sign off (runs/release.rst).
+  and the first release 1.1 top with the same MD5 as the working builds,
+  and its sign-off runs repeated theirs (slice `SIGNOFF PASS`, that top
+  `SIGNOFF FAIL` with the same figures; runs/release.rst).
 * `WINDOW` 2 is tested by the project's own target (`make bench-window2`),
   because `signoff` builds the design once and a second bench with a define
   ran against the `WINDOW` 3 netlist.
