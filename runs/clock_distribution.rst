@@ -421,3 +421,14 @@ above):
 The script failed once on this build: the worst hold path through a slice
 pin at FF started at the top port ``scan_in[11]``, which it took for a
 register. It now passes over paths from or to a port.
+
+What is left for the skew (not run):
+
+* ``u_cfg.u_control_gate`` (57 registers) stays 35.5 ps late at ICGx5, its
+  largest size, on the 8-load branch ``clkbuf_1_0__f_clkbuf_region_1m_net``
+  (BUFx12) of its region's tree. The retap of a late gate did not act on it;
+  why was not traced.
+* Two distributor stations stay 35 to 37 ps early at ICGx2; the final slew
+  sweep made some leaves larger after the last trim, which took the earliest
+  registers from 669.8 to 652.9 ps at the tree stage.
+* The slice pins spread 10.6 ps, and each slice 22.5 ps inside.
