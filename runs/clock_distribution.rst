@@ -422,13 +422,52 @@ The script failed once on this build: the worst hold path through a slice
 pin at FF started at the top port ``scan_in[11]``, which it took for a
 register. It now passes over paths from or to a port.
 
-What is left for the skew (not run):
+What is left for the skew:
 
 * ``u_cfg.u_control_gate`` (57 registers) stays 35.5 ps late at ICGx5, its
   largest size, on the 8-load branch ``clkbuf_1_0__f_clkbuf_region_1m_net``
-  (BUFx12) of its region's tree. The retap of a late gate did not act on it;
-  why was not traced.
+  (BUFx12) of its region's tree. Traced below: the retap of a late gate
+  declined it in every round.
 * Two distributor stations stay 35 to 37 ps early at ICGx2; the final slew
   sweep made some leaves larger after the last trim, which took the earliest
   registers from 669.8 to 652.9 ps at the tree stage.
 * The slice pins spread 10.6 ps, and each slice 22.5 ps inside.
+
+The late configuration gate, traced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 57 registers of ``u_cfg.u_control_gate`` lie along the spine from
+x = 88 to 400 um, so its six leaves (BUFx24, the largest leaf size) hang on
+a gate output that the tree builder's clock-net repair split with two
+long-wire buffers (``wire6973`` and ``wire6974``, BUFx12f, RSZ-0047 in the
+tree stage's log). That puts one stage more under this gate than under any
+other. A tree-stage run of the same script with a print in the balance
+(the 3_place database of 66ff7e5, eight threads; stopped in its seventh
+balance round, since the rounds before had shown the cause) read, in each of
+the seven rounds::
+
+   gate u_cfg.u_control_gate.u_icg ICGx5 (largest), 31.7 to 35.5 ps late
+   retap gain (clkbuf_1_0__f_clkbuf_region_1m_net, A to Y)  50.0 to 50.4 ps
+   retap taken when the gain is under the lateness + cts(retap_reach) 12 ps
+
+The retap would have left the group 15 to 19 ps early, more than the 12 ps
+that the rule allows, so it was declined each round, although a trim cell
+can make up that much.
+
+A second tree-stage trial (same database and threads, not routed, not
+committed) gave ``cts(retap_reach)`` 20 ps and added up to three
+trim-only rounds after the slew sweep::
+
+   balance, round 7    registers 675.4 to 716.3 ps (built: 669.8 to 740.5)
+   after the sweep     registers 668.9 to 718.0 ps (built: 652.9 to 740.5)
+   trim-only rounds    10 gates changed in each of three rounds; the trims
+                       swung back and forth and ended at 675.7 to 724.9 ps
+
+So the retap alone takes the top registers' spread at the tree stage from
+87.6 to 49.1 ps on scaled global routes; the trim-only rounds do not help
+as written (a trim step is coarser than the 12 ps tolerance). The gate
+would then sit one stage higher on its region's tree. Not built: the
+release 1.1 top keeps the built script. Cloning a gate whose registers span
+more than a region, one copy for each region, would remove the extra stage
+itself; it was not tried.
+
