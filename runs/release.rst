@@ -12,6 +12,122 @@ Since then the top was rebuilt on the slice views with derated checks
 clone built that state; its section follows. The rest of this record is
 the release build of f1ed643.
 
+Release 1.1: clean-clone release run of 69da299
+-----------------------------------------------
+
+The release run of release 1.1. A clean clone of 69da299
+(``/var/cache/sorell_release4``) with an empty ``build/``, in a shell with
+only ``PATH`` and an empty ``HOME`` set, ran one uninterrupted
+``make release SIGNOFF_JOBS=14`` from 12:33 to 16:08 (3 h 35 min; log
+``/var/cache/sorell_release4.release.log``). Nothing was pulled into it. The thread counts come from each level's setup
+(four for the slice, eight for the top). Beside it, in other folders, ran
+tree-stage runs of the top (eight threads, 12:45 to 13:27), then a
+trial top to GDS at the lowest priority and its sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - when
+     - step
+     - outcome
+   * - 12:33 to 13:19
+     - slice to GDS and its three views
+     - ``6_final.odb`` (MD5 5477ab55929d), ``6_final.v`` (763dd2323b3c),
+       the slow, typical and fast views and the LEF with the same MD5 as
+       the working build of 97361fc and a9b9ab4
+   * - 13:19 to 15:12
+     - top to GDS
+     - ``4_cts.odb`` (e6683b85bcea), ``5_route.odb`` (7b868fea61cf),
+       ``6_final.odb`` (5d202914e682) and ``6_final.v`` (99dbac33014c)
+       with the same MD5 as the working build of 66ff7e5
+   * - 15:12 to 15:18
+     - slice sign-off with the release bars
+     - ``SIGNOFF PASS cmm_slice: 28 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults``
+   * - 15:18 to 15:39
+     - top sign-off with the release bars
+     - ``SIGNOFF PASS sorell_cmm: 30 passed; not applicable: lock, frozen,
+       antenna, faults``
+   * - 15:39 to 16:08
+     - model, bench at ``WINDOW`` 2, four-state, scan shift, own checks
+     - model self-test, bench at ``WINDOW`` 2, four-state and scan shift
+       PASS; own checks: flat timing, SLVT share, IR sum and idle power
+       PASS, skew FAIL (listed)
+
+Every sign-off figure of both release runs equals the working runs'
+(``build/signoff/cmm_slice`` and ``build/signoff/sorell_cmm``), and the
+``record`` check passed 20 of 20 at each level against
+``runs/signoff.csv``: setup +28.9 ps and hold +13.5 ps at FF at the top,
+clock slew 47.4 ps, port-register skew 22.0 ps; setup +9.0 ps and hold
++17.8 ps in the slice. Two figures differ: the RTL simulation time, and
+the top's mutant score (30 of 30, 3 proved equivalent, against 29 of 30, 2
+proved equivalent in the working run). Mutant 0 (``u_slice7.u_xaddr``,
+``column_b[2]`` stuck at 1 in ``position < 8'd32``) was proved equivalent
+in the release run and counted a survivor in the working run, which ran
+with other jobs beside it; the sign-off command's reason was not traced.
+
+The own checks on the release run's databases::
+
+   flat timing   setup +26.4 ps (func, SS), hold +13.3 ps (FF), +24.2 ps
+                 (SS), +25.0 ps (TT), both modes, every driver annotated: PASS
+   skew          97.1 ps over 21,135 sinks (top 734.4 to 831.5 ps, slices
+                 743.1 to 776.2 ps) against 30 ps: FAIL, listed in
+                 signoff/pending
+   SLVT share    8.3% flat: PASS
+   IR sum        VDD 1.658%, VSS 1.629%, VDD_PHY 0.627% against 2.5%: PASS
+   idle power    6.1% of full load for the chip (3.417 against 56.251 mW
+                 at TT), slice 5.3%: PASS
+   four-state, scan shift (27 chains at the top): PASS
+
+``make release`` ends with an error status, since the skew check fails.
+
+Surviving mutants of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both mutant checks pass their bars, and these mutants survive them
+(``build/signoff/*/mutants/mutants.csv`` of the release run). The bench is
+part of the locked files, so no test was added for them in this release.
+The column "reading" is a reading of the RTL only; none of them was proved
+equivalent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - level, mutant
+     - change
+     - reading
+   * - slice 0 (all)
+     - ``u_xaddr.s6_read`` stuck at 1 in the logic of ``u_mapbuf.s7_read``
+     - the map words' clock gate opens on every cycle without a map miss,
+       so the word registers load from the SRAM outputs on more cycles; the
+       stage after them loads only for a candidate or a threshold word
+   * - top 97 (control)
+     - ``u_slice4.u_xaddr.s6_read`` stuck at 1
+     - in one slice, the map SRAMs of the selected set are read on every
+       cycle and the word registers load as above: extra reads and clock
+       power, unless an extra read changes what a later candidate reads,
+       which was not checked
+   * - slice 99 (control)
+     - ``u_intake.u_path_ram.ce_in`` stuck at 1
+     - a path-table read on every cycle; the read word is taken only when
+       stage 5 loads
+   * - slice 110 (control)
+     - ``reset_tail`` stuck at 1
+     - the slice's root clock gate stays open: clock power only
+   * - slice 4 (all)
+     - ``reset_n`` stuck at 1 in ``s10_cand & reset_n``
+     - a result can load in the cycle that reset arrives, if a candidate
+       is at stage 10 then; the bench does reset during traffic, but none
+       of its runs caught this change, and why was not traced. A test gap
+   * - slice 93 (control)
+     - ``in_kind == KIND_DATA`` stuck at 1 in ``is_data``
+     - every valid word counts as data in the packet stage, so a last or
+       candidate word no longer closes an open header; seen only where a
+       later last word arrives without a header of its own, which the
+       bench does not send. A test gap
+
 Release 1.1: clean clone of 20632ad (the first release 1.1 top)
 --------------------------------------------------------------
 
@@ -52,8 +168,8 @@ the top).
 
 This shows that a clean clone rebuilds both levels bit for bit at the pinned
 thread counts, on a machine with other load. It does not cover the top that
-release 1.1 now uses (66ff7e5, rebuilt from its tree stage): no clean clone
-has built that top.
+release 1.1 uses (66ff7e5, rebuilt from its tree stage); the release run of
+69da299 (section above) built that top.
 
 Second clean clone: slice views of 82288d9, top of 5b4b609
 -----------------------------------------------------------

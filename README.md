@@ -11,15 +11,14 @@ the receive PHY. The top (`sorell_cmm`) holds the PHY interface, the
 distributor, the configuration decoder and the result merger, and returns one
 96-bit result per cycle, 13 cycles after the candidate leaves the PHY.
 
-**Status: release 1.0 is signed off and released; release 1.1 signs off at
-both levels but is not yet released.** Release 1.0 (slice c3d65cc, top
-5b4b609, records eccd605) ends `SIGNOFF PASS` at both levels, also from a
-clean clone with the release bars (runs/release.rst). Release 1.1 redesigns
-the clock distribution (runs/clock_distribution.rst). Its slice (built at
-97361fc) and its top (built at 66ff7e5) each end `SIGNOFF PASS`. The skew
-across both levels is 97.1 ps against 30 ps (249.9 ps in release 1.0), and
-the one clean-clone `make release` of a release 1.1 commit with this top has
-not been run (see Open and `signoff/pending`).
+**Status: releases 1.0 and 1.1 are signed off and released.** Release 1.0
+(slice c3d65cc, top 5b4b609, records eccd605) and release 1.1 (slice
+97361fc with views at a9b9ab4, top 66ff7e5, release run at 69da299) each end
+`SIGNOFF PASS` at both levels from a clean clone with the release bars
+(runs/release.rst). Release 1.1 redesigns the clock distribution
+(runs/clock_distribution.rst). Its one open item is the skew across both
+levels, 97.1 ps against 30 ps (249.9 ps in release 1.0; see Open and
+`signoff/pending`).
 RTL freeze is declared (see Freeze).
 
 ![routed top level](doc/images/sorell_cmm_routed.png)
@@ -33,7 +32,9 @@ table gives the release 1.1 builds: the slice built at commit 97361fc
 (`make cmm_slice-final`) with its views at a9b9ab4 (`make cmm_slice-views`),
 and the top built at 66ff7e5 (`make sorell_cmm-final`), each from committed
 files; the sign-off runs are `build/signoff/cmm_slice` and
-`build/signoff/sorell_cmm` of those builds.
+`build/signoff/sorell_cmm` of those builds. The release run of 69da299
+rebuilt the same databases (same MD5) and repeated every figure below
+(runs/release.rst).
 Release 1.0's figures are in the Releases table below and in the README of
 eccd605.
 
@@ -64,7 +65,7 @@ eccd605.
 | release | builds | records | sign-off | skew | state |
 |---|---|---|---|---|---|
 | 1.0 | slice c3d65cc (`make cmm_slice-final`, four threads) with views at 82288d9; top 5b4b609 (`make sorell_cmm-final THREADS=8`, from before the thread count was pinned) | eccd605 | **SIGNOFF PASS** at both levels, also from a clean clone with the release bars, on databases with the same MD5 (runs/release.rst) | 249.9 ps | released |
-| 1.1 | slice 97361fc with views at a9b9ab4; top 66ff7e5 (each level's thread count pinned in its setup) | this commit | **SIGNOFF PASS** at both levels | 97.1 ps | not released: no clean clone has built this top; a clean clone of 20632ad rebuilt the slice and the first 1.1 top bit for bit (runs/release.rst) |
+| 1.1 | slice 97361fc with views at a9b9ab4; top 66ff7e5 (each level's thread count pinned in its setup) | 69da299 (release run), this commit (its record) | **SIGNOFF PASS** at both levels with the release bars, from one uninterrupted clean-clone `make release` of 69da299 (3 h 35 min) whose databases have the working builds' MD5; own checks pass except skew (runs/release.rst) | 97.1 ps | released |
 
 ## Layout
 
@@ -124,12 +125,15 @@ failing test; CI runs the bench, coverage and mutants on every change
   1.1 builds; 130.2 ps in the first 1.1 build, 249.9 ps in release 1.0),
   after five attempts. The latest top registers are one gate group that the
   balance left 35.5 ps late at its largest size, and the slice registers
-  spread 22.5 ps inside each slice (runs/clock_distribution.rst).
-* No clean clone has built the release 1.1 top of 66ff7e5 with
-  `make release`. A clean clone of 20632ad, uninterrupted, rebuilt the slice
-  and the first release 1.1 top with the same MD5 as the working builds,
-  and its sign-off runs repeated theirs (slice `SIGNOFF PASS`, that top
-  `SIGNOFF FAIL` with the same figures; runs/release.rst).
+  spread 22.5 ps inside each slice (runs/clock_distribution.rst). The late
+  group is traced there: a long-wire stage under its gate, and a retap rule
+  that declined it; a trial top with a wider retap reach is recorded
+  beside it (not released).
+* Mutants that survive the sign-off's mutant checks (both pass their bars):
+  slice 0, 4, 93, 99 and 110, top 97 (runs/release.rst, release 1.1
+  section). Two of them are test gaps (a result loading in the cycle that
+  reset arrives; a last word without a header of its own); the bench is
+  locked, so no test was added.
 * `WINDOW` 2 is tested by the project's own target (`make bench-window2`),
   because `signoff` builds the design once and a second bench with a define
   ran against the `WINDOW` 3 netlist.
