@@ -465,9 +465,65 @@ trim-only rounds after the slew sweep::
 
 So the retap alone takes the top registers' spread at the tree stage from
 87.6 to 49.1 ps on scaled global routes; the trim-only rounds do not help
-as written (a trim step is coarser than the 12 ps tolerance). The gate
-would then sit one stage higher on its region's tree. Not built: the
-release 1.1 top keeps the built script. Cloning a gate whose registers span
-more than a region, one copy for each region, would remove the extra stage
-itself; it was not tried.
+as written (a trim step is coarser than the 12 ps tolerance). Cloning a
+gate whose registers span more than a region, one copy for each region,
+would remove the extra stage itself; it was not tried.
+
+Trial top with the wider retap reach (not released)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clone of 69da299 in a scratch folder, with one setting changed
+(``cts(retap_reach)`` 20 ps in place of 12, no trim-only rounds), rebuilt
+the top from its tree stage on the same placed database and slice views
+(``make sorell_cmm-final``, eight threads as pinned, at the lowest
+priority beside the release run). The control gate now hangs one level up
+(+7.0 ps from the target at the tree stage, from +35.5); the latest group
+is a distributor station at +20 ps, the earliest another at -24.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 top (66ff7e5)
+     - trial top (retap reach 20 ps)
+   * - top registers at the tree stage (scaled global routes)
+     - 652.9 to 740.5 ps
+     - 668.9 to 718.0 ps
+   * - finish stage: hold buffers; setup and hold before its route
+     - 44; +22.0 and +20.0 ps
+     - 11; +31.4 and +20.1 ps
+   * - sign-off setup (func, SS); hold at FF, SS, TT
+     - +28.9; +13.5, +25.5, +25.7 ps
+     - +32.0; +18.1, +29.4, +25.9 ps
+   * - clock slew at TT; port registers from the mean at SS
+     - 47.4 ps; 22.0 ps
+     - 48.6 ps; 16.9 ps
+   * - ``make skew`` at SS: top registers; across both levels
+     - 734.4 to 831.5 ps; 97.1 ps
+     - 734.4 to 803.2 ps; 68.7 ps
+   * - ``make flat-timing``: setup (func, SS); hold at FF, SS, TT
+     - +26.4; +13.3, +24.2, +25.0 ps
+     - +29.7; +18.1, +28.1, +25.7 ps
+
+Sign-off of the trial top, in four runs in the scratch folder:
+
+* ``--only timing``: 8 checks passed (setup +32.0 ps, hold +18.1 ps);
+* the whole configuration: 27 checks passed, among them slack, clocks,
+  electrical, routing, DRC and LVS; ``rebuilt`` could not run and
+  ``levels`` and ``record`` failed, because the folder held neither the PHY views nor the slice's own
+  sign-off run, and the power and IR figures of that run left out the
+  slices' own power;
+* with both copied in, ``--only rebuilt,levels,power,record``: all four
+  pass (power 1,046.3 mW, as recorded for release 1.1);
+* with both copied in, ``--only power,ir``: pass, VDD 1.241%, VSS 1.215%,
+  ``VDD_PHY`` 0.627% (as for release 1.1).
+
+``make skew`` read the timing-only run (its own extraction of the same
+database), and
+``make flat-timing`` the whole run with the slice's own run.
+
+The trial is not a release: it has no single sign-off run, no release run
+and no hand-off views. It is the first change for the next release, after
+which the earliest top groups (distributor stations 13 to 25 ps early at
+ICGx2 and ICGx3) and the slices' own spread (22.5 ps) remain.
 

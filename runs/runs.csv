@@ -38,3 +38,4 @@ top_cts_distribution,sorell_cmm,views of the balanced slice,4_cts,0.5,0.0,25.0,,
 top_final_distribution,sorell_cmm,views of the balanced slice,6_final,28.0,0.0,-9.1,,0,161591,clock_distribution.rst
 top_cts_leaves,sorell_cmm,views of the balanced slice,4_cts,-0.4,-0.4,23.7,,not routed,161482,clock_distribution.rst
 top_final_leaves,sorell_cmm,views of the balanced slice,6_final,28.9,0.0,13.5,,0,161535,clock_distribution.rst
+top_final_retap_trial,sorell_cmm,views of the balanced slice,6_final,32.0,0.0,18.1,,0,161529,clock_distribution.rst

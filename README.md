@@ -127,8 +127,9 @@ failing test; CI runs the bench, coverage and mutants on every change
   balance left 35.5 ps late at its largest size, and the slice registers
   spread 22.5 ps inside each slice (runs/clock_distribution.rst). The late
   group is traced there: a long-wire stage under its gate, and a retap rule
-  that declined it; a trial top with a wider retap reach is recorded
-  beside it (not released).
+  that declined it. A trial top with a wider retap reach, built in a
+  scratch folder, reached 68.7 ps with better setup and hold; it is
+  recorded there and not released.
 * Mutants that survive the sign-off's mutant checks (both pass their bars):
   slice 0, 4, 93, 99 and 110, top 97 (runs/release.rst, release 1.1
   section). Two of them are test gaps (a result loading in the cycle that
