@@ -27,7 +27,7 @@ set_load 5 [all_outputs]
 # The top keeps 65% of the period, counted from the mean register clock.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set data_inputs [get_ports {rst_n map_valid map_sof map_data[*] cand_valid cand_kind[*] cand_data[*] scan_in[*]}]
+set data_inputs [get_ports {rst_n map_valid map_sof map_data[*] map_lane_off cand_valid cand_kind[*] cand_data[*] scan_in[*]}]
 set_input_delay {*}$outside -max 612 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 612 [all_outputs]

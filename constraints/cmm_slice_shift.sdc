@@ -24,7 +24,7 @@ set_load 5 [all_outputs]
 # test enable stops the clock gates from passing an edge in the timer.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set data_inputs [get_ports {rst_n map_valid map_sof map_data[*] cand_valid cand_kind[*] cand_data[*] scan_en scan_in[*]}]
+set data_inputs [get_ports {rst_n map_valid map_sof map_data[*] map_lane_off cand_valid cand_kind[*] cand_data[*] scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 6500 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set data_outputs [get_ports {res_valid res_data[*] stat_*}]

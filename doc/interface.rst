@@ -107,7 +107,7 @@ Channel 8 carries candidates, configuration packets and status requests.
      -
      - PHY supply and ground
 
-Outputs are valid 240 ps after the clock pin and held 50 ps. Control inputs
+Outputs are valid 240 ps after the clock pin and held 50 ps at every corner.
 need 80 ps of setup and 25 ps of hold. The 120 ps insertion is inside these
 figures.
 
@@ -233,7 +233,8 @@ counted (``bad_header``).
      - bits 11:0 EM veto threshold, bits 23:12 hadronic veto threshold
    * - PHY controls
      - only
-     - bits 8:0 ``ctl_lane_en``, bits 12:9 ``ctl_eq_boost``
+     - bits 7:0 ``ctl_lane_en[7:0]``, bits 12:9 ``ctl_eq_boost``; bit 8 is
+       ignored and ``ctl_lane_en[8]`` stays 1, so channel 8 is never disabled
 
 Bits of a payload that the table does not name are ignored.
 
@@ -449,6 +450,12 @@ holds a state (empty, filling, complete) and the event id of its frame.
   short: its set becomes empty and ``short`` counts it. A header for the set
   that is being filled counts the same way.
 * Data word 511 of a frame sets its set to complete.
+* At the first launch edge at which the PHY holds map lane s off (the fourth
+  edge after the data word of the PHY-control write that disables it), a
+  frame that is filling in slice s is short: its set becomes empty and
+  ``short`` counts it, in launch order as a map word of that edge. Words that
+  arrive after the lane is enabled again and before the next header are
+  dropped and counted in ``dropped``.
 * A data word with no frame filling (after word 511, or before any header) is
   dropped and counted in ``dropped``.
 
@@ -504,6 +511,10 @@ Every slice input and output is registered at the slice boundary.
      - in
      - 1, 1, 64
      - map words, as on the PHY channel
+   * - ``map_lane_off``
+     - in
+     - 1
+     - the PHY held this slice's map lane off at the launch edge of this word slot
    * - ``cand_valid``, ``cand_kind``, ``cand_data``
      - in
      - 1, 2, 64

@@ -187,7 +187,8 @@ Top level
      - captures the nine channels at the PHY pins, drives the PHY controls
    * - distributor
      - ``cmm_distrib``
-     - map words to their slice through four station registers, candidates
+     - map words and lane-off flags to their slice through four station
+       registers, candidates
        to their sector and packet beats to the masked slices on one
        broadcast bus with a valid per slice
    * - configuration-packet decoder
@@ -298,6 +299,15 @@ all four to cross the spine, and the nearer columns are given the same number,
 so all slices update their sets and SRAMs at edge 7. That is the edge at
 which a candidate launched in the same cycle reads the map, so launch order at
 the PHY pins holds in all four columns.
+
+A disabled map lane loses words, and the next frame's header may be among
+them, so a frame that is filling when its lane goes off must end short. The
+PHY interface delays ``ctl_lane_en`` by one edge to the launch edge at which
+the PHY applies it, and captures its inverse for each map lane beside the
+channel valid. The flag travels down the same four stations to the slice's
+``map_lane_off`` pin, where it ends a filling frame at the edge at which a map
+word of that launch edge would have arrived. ``ctl_lane_en[8]`` is held at 1,
+because channel 8 carries the writes that enable the lanes again.
 
 The 3x3 select and the sums sit right behind four parallel SRAM reads per
 crossing. The set select at edge 8 is therefore placed in the macro channel
@@ -471,7 +481,9 @@ The root gate takes its enable only from registers inside the slice, so the
 early clock at the gate costs nothing at the slice pins (*Design review*,
 R2). Frame and packet state is kept out of the enable. Those registers change
 only when a word arrives, and that word opens the gate, so a short frame or a
-truncated packet cannot hold an idle slice open (*Design review*, R5).
+truncated packet cannot hold an idle slice open (*Design review*, R5). The
+one exception is a frame cut by its lane, for which the registered lane-off
+flag opens the gate for one edge while the frame is filling.
 
 The boundary data gates take their enable straight from the valid pins. A pin
 valid arrives 612 ps after the mean clock (see Timing budgets), so such a gate

@@ -180,10 +180,12 @@ package cmm_ref_pkg;
     // Call once for every edge in order, with rst_n as sampled at that edge and the
     // words that the bench offers the PHY for launch at that edge.
     function void step(int edge_number, bit rst_n, bit [8:0] valid, bit [8:0] sof, bit [575:0] data);
+      bit [8:0] enabled;
       bit [8:0] live;
       bit reset_acting;
 
-      live = valid & lane_en;
+      enabled = lane_en;
+      live = valid & enabled;
       stat_lock = lane_en;
 
       reset_acting = !reset_line[RESET_DELAY-1];
@@ -195,7 +197,7 @@ package cmm_ref_pkg;
           void'(results.pop_back());
       end else begin
         while (control_due.size() > 0 && control_due[0] <= edge_number) begin
-          lane_en = control_value[0][8:0];
+          lane_en = {1'b1, control_value[0][7:0]};    // channel 8 stays enabled
           eq_boost = control_value[0][12:9];
           void'(control_due.pop_front());
           void'(control_value.pop_front());
@@ -206,8 +208,20 @@ package cmm_ref_pkg;
       if (live[8])
         channel8_word(edge_number, data[8*64 +: 64]);
       for (int s = 0; s < SLICES; s++)
-        if (live[s])
+        if (!enabled[s])
+          lane_off(s);
+        else if (live[s])
           map_channel_word(s, sof[s], data[s*64 +: 64]);
+    endfunction
+
+    // A frame whose lane is switched off has lost words, so it ends short at
+    // the first edge at which the PHY holds the lane off.
+    function void lane_off(int s);
+      if (filling_set[s] >= 0) begin
+        set_state[s][filling_set[s]] = SET_EMPTY;
+        short_frames[s] = saturated_increment(short_frames[s]);
+        filling_set[s] = -1;
+      end
     endfunction
 
     // MAP CHANNELS

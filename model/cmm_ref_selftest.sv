@@ -431,7 +431,8 @@ module cmm_ref_selftest;
     launch = status_at(4, 16'hf102);
     expect_status("slice 4 after reset", launch, 48'h0);
 
-    // PHY controls reach the pins three edges after their data word
+    // PHY controls reach the pins three edges after their data word, and
+    // lane 8 stays enabled whatever bit 8 of the payload holds
     offer8(header_word(TARGET_CONTROL, 8'h00, 8'h00));
     tick();
     offer8(data_word({49'd0, 4'd5, 9'h0ef}));
@@ -445,21 +446,26 @@ module cmm_ref_selftest;
     end
     launch = candidate_at(5, 130, 36, 0, 0, 16'he005);
     launch = candidate_at(5, 130, 36, 0, 0, 16'he006);
-    if (model.lane_en != 9'h0ef || model.eq_boost != 5) begin
+    if (model.lane_en != 9'h1ef || model.eq_boost != 5) begin
       failures++;
       $display("selftest: PHY controls %h %h at edge %0d", model.lane_en, model.eq_boost, edge_number);
     end
     expect_miss("launched at the control edge", launch, 1, 1);
     offer_map(4, 1, 64'd10);
     launch = candidate_at(5, 130, 36, 0, 0, 16'he007);
-    expect_none("lane 8 off", launch);
+    expect_miss("lane 8 bit clear", launch, 1, 1);
     idle(20);
-    if (model.stat_lock != 9'h0ef) begin
+    if (model.stat_lock != 9'h1ef) begin
       failures++;
       $display("selftest: stat_lock %h", model.stat_lock);
     end
     launch = status_at(8, 16'he008);
-    expect_none("status on lane 8 off", launch);
+    expect_status("status with lane 8 bit clear", launch, 48'h01ef_0000_0000);
+
+    // the frame that was filling when its lane went off ends short, and the
+    // header offered while the lane is off is lost
+    launch = status_at(4, 16'he009);
+    expect_status("frame cut by its lane", launch, {20'd0, 2'd0, 4'd9, 6'd0, 8'd1, 8'd0});
 
     // a longer reset enables the lanes again
     repeat (8) tick(0);

@@ -137,8 +137,10 @@ module cmm_cfg (
       bad_header <= saturated_increment(bad_header, header_bad);
       bad_cand <= saturated_increment(bad_cand, cand_drop);
 
+      // Channel 8 carries the packets that enable the lanes again, so its
+      // enable is held whatever bit 8 of the payload holds.
       if (control_commit) begin
-        lane_en <= word[8:0];
+        lane_en <= {1'b1, word[7:0]};
         eq_boost <= word[12:9];
       end
     end

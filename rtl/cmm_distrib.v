@@ -10,6 +10,7 @@ module cmm_distrib (
   input  wire [8:0]   channel_valid,
   input  wire [7:0]   channel_sof,
   input  wire [575:0] channel_data,
+  input  wire [7:0]   channel_off,
 
   // packet forwarding from the decoder
   input  wire [7:0]   packet_slices,
@@ -20,6 +21,7 @@ module cmm_distrib (
   output wire [7:0]   map_valid,
   output wire [7:0]   map_sof,
   output wire [511:0] map_data,
+  output wire [7:0]   map_lane_off,
 
   // slice bus
   output reg  [7:0]   cand_valid,
@@ -43,14 +45,17 @@ module cmm_distrib (
   generate
     for (slice = 0; slice < 8; slice = slice + 1) begin : g_map
       wire [STATIONS:0] chain_valid;
+      wire [STATIONS:0] chain_off;
       wire [65*STATIONS+64:0] chain_word;     // {sof, data} per station
 
       assign chain_valid[0] = channel_valid[slice];
+      assign chain_off[0] = channel_off[slice];
       assign chain_word[64:0] = {channel_sof[slice], channel_data[64*slice +: 64]};
 
       for (stage = 0; stage < STATIONS; stage = stage + 1) begin : g_station
         wire station_clk;
         reg station_valid;
+        reg station_off;
         reg [64:0] station_word;
 
         cmm_clock_gate u_gate (
@@ -60,17 +65,21 @@ module cmm_distrib (
           .gated_clk   (station_clk)
         );
 
-        always @(posedge clk)
+        always @(posedge clk) begin
           station_valid <= chain_valid[stage] & leaf_rst_n;
+          station_off <= chain_off[stage] & leaf_rst_n;
+        end
 
         always @(posedge station_clk)
           station_word <= chain_word[65*stage +: 65];
 
         assign chain_valid[stage+1] = station_valid;
+        assign chain_off[stage+1] = station_off;
         assign chain_word[65*(stage+1) +: 65] = station_word;
       end
 
       assign map_valid[slice] = chain_valid[STATIONS];
+      assign map_lane_off[slice] = chain_off[STATIONS];
       assign map_sof[slice] = chain_word[65*STATIONS+64];
       assign map_data[64*slice +: 64] = chain_word[65*STATIONS +: 64];
     end

@@ -12,8 +12,10 @@ module cmm_mapbuf #(
   input  wire                 map_valid,
   input  wire                 map_sof,
   input  wire [63:0]          map_data,
+  input  wire                 map_lane_off,
 
   output reg                  map_active,
+  output wire                 map_cut,
   output reg  [7:0]           stat_dropped,
   output reg  [7:0]           stat_short,
   output wire [5:0]           stat_set0,
@@ -63,11 +65,16 @@ module cmm_mapbuf #(
     .gated_clk   (clk_input)
   );
 
+  reg map_off;
+
   always @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       map_active <= 1'b0;
-    else
+      map_off <= 1'b0;
+    end else begin
       map_active <= map_valid;
+      map_off <= map_lane_off;
+    end
   end
 
   always @(posedge clk_input) begin
@@ -87,6 +94,10 @@ module cmm_mapbuf #(
   wire       fill_set  = (set_state[3:2] == FILLING);
   wire       write     = data_word & filling;
 
+  // A lane held off has lost words of the filling frame, and the next frame's
+  // header may be among them, so the frame ends short.
+  assign map_cut = map_off & filling;
+
   // Each set is written through a constant slice. A variable-base part-select
   // here comes out of Yosys as a select with a negative base, which Verilator
   // wraps into range, so writes to set 1 are lost in simulation of that netlist.
@@ -97,6 +108,13 @@ module cmm_mapbuf #(
       word_count <= 9'd0;
       stat_dropped <= 8'd0;
       stat_short <= 8'd0;
+    end else if (map_cut) begin
+      if (fill_set)
+        set_state[3:2] <= EMPTY;
+      else
+        set_state[1:0] <= EMPTY;
+      if (stat_short != 8'hff)
+        stat_short <= stat_short + 8'd1;
     end else if (header) begin
       if (filling) begin
         if (fill_set)

@@ -19,6 +19,7 @@ module cmm_phy_if (
   output wire [7:0]   channel_sof,
   output wire [575:0] channel_data,
   output reg  [8:0]   lock,
+  output wire [7:0]   channel_off,      // map lane held off at the word's launch edge
 
   // control registers of the packet decoder
   input  wire [8:0]   lane_en,
@@ -68,6 +69,19 @@ module cmm_phy_if (
       end
     end
   endgenerate
+
+  // MAP LANE HOLD
+  // The PHY applies ctl_lane_en at the launch edge after it changes, so the
+  // enable is delayed by one edge to line up with the capture registers.
+  reg [7:0] lane_held_off;
+  reg [7:0] capture_off;
+
+  always @(posedge clk) begin
+    lane_held_off <= ~ctl_lane_en[7:0];
+    capture_off <= lane_held_off & {8{leaf_rst_n}};
+  end
+
+  assign channel_off = capture_off;
 
   // LANE STATUS
   always @(posedge clk)

@@ -14,6 +14,7 @@ module cmm_slice #(
   input  wire        map_valid,
   input  wire        map_sof,
   input  wire [63:0] map_data,
+  input  wire        map_lane_off,
 
   input  wire        cand_valid,
   input  wire [1:0]  cand_kind,
@@ -40,6 +41,7 @@ module cmm_slice #(
   // STAGE SIGNALS
   wire               in_valid;
   wire               map_active;
+  wire               map_cut;
   wire               s4_cand;
   wire               s4_threshold;
 
@@ -103,7 +105,7 @@ module cmm_slice #(
   // only when a word arrives and that word opens the gate.
   wire clk_root;
 
-  wire root_enable = in_valid | map_active |
+  wire root_enable = in_valid | map_active | map_cut |
                      s4_cand | s4_threshold | s5_cand | s5_threshold |
                      s6_cand | s6_threshold | s7_cand | s7_threshold |
                      s8_cand | s8_threshold | s9_cand | s9_threshold |
@@ -171,7 +173,9 @@ module cmm_slice #(
     .map_valid    (map_valid),
     .map_sof      (map_sof),
     .map_data     (map_data),
+    .map_lane_off (map_lane_off),
     .map_active   (map_active),
+    .map_cut      (map_cut),
     .stat_dropped (stat_dropped),
     .stat_short   (stat_short),
     .stat_set0    (stat_set0),

@@ -45,6 +45,7 @@ module sorell_cmm (
   wire [8:0]   channel_valid;
   wire [7:0]   channel_sof;
   wire [575:0] channel_data;
+  wire [7:0]   channel_off;
   wire [8:0]   lock;
   wire [8:0]   lane_en;
   wire [3:0]   eq_boost;
@@ -62,6 +63,7 @@ module sorell_cmm (
     .channel_valid (channel_valid),
     .channel_sof   (channel_sof),
     .channel_data  (channel_data),
+    .channel_off   (channel_off),
     .lock          (lock),
     .lane_en       (lane_en),
     .eq_boost      (eq_boost)
@@ -102,6 +104,7 @@ module sorell_cmm (
   wire [7:0]   map_valid;
   wire [7:0]   map_sof;
   wire [511:0] map_data;
+  wire [7:0]   map_lane_off;
   wire [7:0]   cand_valid;
   wire [1:0]   cand_kind;
   wire [63:0]  cand_data;
@@ -113,12 +116,14 @@ module sorell_cmm (
     .channel_valid (channel_valid),
     .channel_sof   (channel_sof),
     .channel_data  (channel_data),
+    .channel_off   (channel_off),
     .packet_slices (packet_slices),
     .packet_kind   (packet_kind),
     .cand_drop     (cand_drop),
     .map_valid     (map_valid),
     .map_sof       (map_sof),
     .map_data      (map_data),
+    .map_lane_off  (map_lane_off),
     .cand_valid    (cand_valid),
     .cand_kind     (cand_kind),
     .cand_data     (cand_data)
@@ -136,6 +141,7 @@ module sorell_cmm (
     .map_valid    (map_valid[0]),
     .map_sof      (map_sof[0]),
     .map_data     (map_data[63:0]),
+    .map_lane_off (map_lane_off[0]),
     .cand_valid   (cand_valid[0]),
     .cand_kind    (cand_kind),
     .cand_data    (cand_data),
@@ -156,6 +162,7 @@ module sorell_cmm (
     .map_valid    (map_valid[1]),
     .map_sof      (map_sof[1]),
     .map_data     (map_data[127:64]),
+    .map_lane_off (map_lane_off[1]),
     .cand_valid   (cand_valid[1]),
     .cand_kind    (cand_kind),
     .cand_data    (cand_data),
@@ -176,6 +183,7 @@ module sorell_cmm (
     .map_valid    (map_valid[2]),
     .map_sof      (map_sof[2]),
     .map_data     (map_data[191:128]),
+    .map_lane_off (map_lane_off[2]),
     .cand_valid   (cand_valid[2]),
     .cand_kind    (cand_kind),
     .cand_data    (cand_data),
@@ -196,6 +204,7 @@ module sorell_cmm (
     .map_valid    (map_valid[3]),
     .map_sof      (map_sof[3]),
     .map_data     (map_data[255:192]),
+    .map_lane_off (map_lane_off[3]),
     .cand_valid   (cand_valid[3]),
     .cand_kind    (cand_kind),
     .cand_data    (cand_data),
@@ -216,6 +225,7 @@ module sorell_cmm (
     .map_valid    (map_valid[4]),
     .map_sof      (map_sof[4]),
     .map_data     (map_data[319:256]),
+    .map_lane_off (map_lane_off[4]),
     .cand_valid   (cand_valid[4]),
     .cand_kind    (cand_kind),
     .cand_data    (cand_data),
@@ -236,6 +246,7 @@ module sorell_cmm (
     .map_valid    (map_valid[5]),
     .map_sof      (map_sof[5]),
     .map_data     (map_data[383:320]),
+    .map_lane_off (map_lane_off[5]),
     .cand_valid   (cand_valid[5]),
     .cand_kind    (cand_kind),
     .cand_data    (cand_data),
@@ -256,6 +267,7 @@ module sorell_cmm (
     .map_valid    (map_valid[6]),
     .map_sof      (map_sof[6]),
     .map_data     (map_data[447:384]),
+    .map_lane_off (map_lane_off[6]),
     .cand_valid   (cand_valid[6]),
     .cand_kind    (cand_kind),
     .cand_data    (cand_data),
@@ -276,6 +288,7 @@ module sorell_cmm (
     .map_valid    (map_valid[7]),
     .map_sof      (map_sof[7]),
     .map_data     (map_data[511:448]),
+    .map_lane_off (map_lane_off[7]),
     .cand_valid   (cand_valid[7]),
     .cand_kind    (cand_kind),
     .cand_data    (cand_data),

@@ -742,6 +742,30 @@ module sorell_cmm_tb;
       e = put_controls(e, 9'h1ff, 4'd0);
       e += QUIET + 2;
 
+      // map lane off across a frame boundary: the last three words of event 4 and the
+      // header and first five words of event 5 are lost
+      e = put_entry(e, 8'hff, 8'(pool[2]), 1, random_record(3, 3), random_record(3, 3));
+      for (int round = 0; round < 3; round++) begin
+        int channel;
+        int header_edge;
+        channel = round == 0 ? 1 : round == 1 ? 6 : 3;
+        header_edge = e;
+        void'(map_frame(channel, header_edge, 4, 512, 0, STYLE_MIP));
+        void'(map_frame(channel, header_edge + 513, 5, 512, 0, STYLE_MIP));
+        void'(put_controls(header_edge + 505, 9'h1ff & ~(9'd1 << channel), 4'd0));
+        void'(put_controls(header_edge + 514, 9'h1ff, 4'd0));
+        e = header_edge + 1030;
+        intend(e, "event whose frame lost its tail", 1, 1, 0);
+        e = put_candidate_for(e, 4, channel, 8'(pool[2]));
+        intend(e, "event whose header was lost", 1, 1, 0);
+        e = put_candidate_for(e, 5, channel, 8'(pool[2]));
+        e = put_status(e + QUIET + 2, 4'(channel)) + QUIET + 2;
+        e = map_frame(channel, e, 4, 512, 0, STYLE_MIP);
+        intend(e, "next whole frame", 1, 0, 0);
+        e = put_candidate_for(e, 4, channel, 8'(pool[2]));
+      end
+      e += QUIET + 2;
+
       // counters up to saturation
       for (int i = 0; i < 300; i++) e = put_word_at(e, data_word(62'(random32())));
       for (int i = 0; i < 300; i++) e = put_word_at(e, header_word(2'(random_range(0, 2)), 8'(random32()), 8'(random32())));
@@ -750,16 +774,21 @@ module sorell_cmm_tb;
       for (int i = 0; i < 300; i++) e = put_candidate(e, 4'(random32()), random_range(240, 255), random_range(0, 63), 0, 0);
       e = put_status(e + QUIET + 2, 8) + QUIET + 2;
 
-      // lane 8 off until reset
+      // lane 8 stays enabled whatever bit 8 of the payload holds
       e = put_controls(e, 9'h0ff, 4'd3);
       for (int i = 0; i < 10; i++) begin
-        intend(e, "lane 8 off", i < 3 ? 1 : 0);
+        intend(e, "lane 8 bit clear", 1);
         e = put_candidate_for(e, 0, i % 8, 8'(pool[2 + i % 8]));
       end
-      e = put_status(e, 8);
+      e = put_controls(e, 9'h000, 4'd4);
+      e = put_status(e + 4, 8);
+      e = put_controls(e, 9'h1ff, 4'd0);
+      intend(e + 4, "lanes enabled again through channel 8", 1);
+      e = put_candidate_for(e + 4, 0, 3, 8'(pool[5]));
+      e = put_status(e + QUIET + 2, 8);
       hold_reset(e + 5, 4);
       e = e + 5 + 4 + 3;
-      intend(e, "lane 8 on again after reset", 1, 1, 1);
+      intend(e, "first word after the reset", 1, 1, 1);
       e = put_candidate_for(e, 0, 0, 8'(pool[2]));
       e = put_status(e + QUIET + 2, 8) + QUIET + 2;
 

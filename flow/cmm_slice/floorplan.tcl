@@ -81,7 +81,7 @@ foreach left [list [expr {$a0 + $ram_width + $halo}] [expr {$b1 + $ram_width + $
 # middle, results and status out towards the sorter, and scan at both ends.
 set pin_groups {
   {scan_en scan_in*}
-  {map_valid map_sof map_data*}
+  {map_valid map_sof map_data* map_lane_off}
   {cand_valid cand_kind* cand_data*}
   {clk rst_n}
   {res_valid res_data*}

@@ -226,6 +226,7 @@ module fourstate_tb;
 
       // slice bus, slice results and slice status
       `CHECK_KNOWN(dut.map_valid, "slice map_valid")
+      `CHECK_KNOWN(dut.map_lane_off, "slice map_lane_off")
       `CHECK_KNOWN(dut.cand_valid, "slice cand_valid")
       `CHECK_KNOWN(dut.res_valid, "slice res_valid")
       `CHECK_KNOWN(dut.stat_dropped, "slice stat_dropped")

@@ -46,6 +46,7 @@ module scan_shift_tb;
     .map_valid    (1'b0),
     .map_sof      (1'b0),
     .map_data     (64'd0),
+    .map_lane_off (1'b0),
     .cand_valid   (1'b0),
     .cand_kind    (2'd0),
     .cand_data    (64'd0),
