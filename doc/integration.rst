@@ -383,14 +383,16 @@ Receive PHY
 x = 1.08 to 61.08 um and y = 80.448 to 260.448 um on the west edge, centred on
 the spine. A placement blockage from (1.08, 70.448) to (71.08, 270.448) um
 keeps a 10 um halo free of cells on its north, east and south sides. The PHY
-abstract blocks M1 to M3 over the whole cell and M4 to M7 up to 0.5 um from
-its east edge, where its pins are. Its supply is ``VDD_PHY`` and ``VSS`` on
+abstract blocks M1 to M7 over the whole cell except its pin shapes, which lie
+on the east edge (0.288 um deep, on M4 and M6) and are reached from outside
+the cell. Its supply is ``VDD_PHY`` and ``VSS`` on
 M8 stripes, which the block's M9 straps over the PHY (2.0 um wide, 6.418 um
 pitch) connect to the bumps above.
 
 The PHY views assume the datasheet figures: 120 ps of internal clock insertion
-inside the arcs, outputs valid 240 ps after the clock pin and held 50 ps,
-control inputs with 80 ps setup and 25 ps hold, and 150 mW from
+inside the arcs, outputs valid 240 ps after the clock pin and held 50 ps at
+every corner (each output has a late and an early arc in all three Liberty
+views), control inputs with 80 ps setup and 25 ps hold, and 150 mW from
 ``VDD_PHY``. If the delivered PHY differs, the views must be written again and
 the PHY strip timed again, because its hold margins are a few tens of
 picoseconds.

@@ -231,6 +231,67 @@ if {[llength $lengths]} {
   }
 }
 
+# RECEIVE PHY ABSTRACT
+# The PHY blocks M1 to M7 over itself, so on each of those layers its
+# obstructions and pin shapes together must cover the whole cell. Each band
+# between two rectangle edges is checked for a gap along x.
+set phy_lef [expr {[info exists ::env(PHY_LEF)] ? $::env(PHY_LEF) : "views/cmm_rx_phy.lef"}]
+set phy_master [[ord::get_db] findMaster cmm_rx_phy]
+if {$phy_master eq "NULL"} {
+  read_lef $phy_lef
+  set phy_master [[ord::get_db] findMaster cmm_rx_phy]
+}
+if {$phy_master eq "NULL"} { error "$phy_lef holds no cmm_rx_phy" }
+set phy_width [$phy_master getWidth]
+set phy_height [$phy_master getHeight]
+set phy_gaps 0
+foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
+  set rects {}
+  foreach box [$phy_master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer_name} {
+      lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach mterm [$phy_master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $layer_name} {
+          lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set edges [list 0 $phy_height]
+  foreach rect $rects { lappend edges [lindex $rect 1] [lindex $rect 3] }
+  set edges [lsort -integer -unique $edges]
+  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+    set spans {}
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      if {$y0 <= $low && $y1 >= $high} { lappend spans [list $x0 $x1] }
+    }
+    set reach 0
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x0 x1
+      if {$x0 > $reach} break
+      set reach [expr {max($reach, $x1)}]
+    }
+    if {$reach < $phy_width} {
+      incr phy_gaps
+      if {$phy_gaps <= 10} {
+        fail [format "receive PHY leaves %s open at x %.3f, y %.3f to %.3f um" $layer_name \
+          [um $reach] [um $low] [um $high]]
+      }
+    }
+  }
+}
+if {$phy_gaps > 10} { fail "receive PHY leaves [expr {$phy_gaps - 10}] more bands open" }
+if {$phy_gaps == 0} {
+  result "receive PHY" "M1 to M7 blocked over [format %.1f [um $phy_width]] x [format %.1f [um $phy_height]] um but its pins"
+} else {
+  result "receive PHY" "$phy_gaps open bands on M1 to M7"
+}
+
 # ROUTING LAYERS
 set top_level [[[ord::get_db_tech] findLayer [dict get $target top_layer]] getRoutingLevel]
 foreach net [$block getNets] {
