@@ -85,8 +85,8 @@ Bench runs are the ``+test=`` runs of the top-level testbench.
      - medium
      - The PHY clock pin and the PHY-interface registers share one leaf
        branch with at most 10 ps of local skew; delay cells fix the rest.
-     - Hold on the PHY pins at FF in top-level ``signoff`` and in flat
-       timing.
+     - Hold on the PHY pins at every corner in top-level ``signoff`` and
+       in flat timing.
    * - R9
      - A ``test_mode`` port drove nothing.
      - low
@@ -219,10 +219,11 @@ reviewer who had only the requirements and the specification.
      - medium
      - Not changed in this release. The pin's line is balanced to the mean
        of the PHY interface registers, and sign-off times the PHY pins at
-       FF with the derates, fixing what is short with delay cells. The
+       every corner with the derates, fixing what is short with delay
+       cells. The
        proposed change is one free-running line to the PHY strip that
        splits into the pin and the three bands only in its last stages.
-     - Top sign-off hold at FF (PHY pins); flat timing.
+     - Top sign-off hold at every corner (PHY pins); flat timing.
    * - C3
      - A short free-running branch in the slice would put the boundary
        valid flops about 350 ps ahead of the gated registers.

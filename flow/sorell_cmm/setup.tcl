@@ -137,7 +137,7 @@ set cts(gate_tolerance) 10                ;# ps
 set cts(leaf_tolerance) 4                 ;# ps
 set cts(trim_tolerance) 12                ;# ps
 set cts(late_tolerance) 15                ;# ps
-set cts(retap_reach) 12                   ;# ps
+set cts(retap_reach) 20                   ;# ps
 set cts(size_passes) 4
 set cts(balance_rounds) 8
 set cts(gate_slew) 80                     ;# ps at SS at the leaf buffers a gate drives
