@@ -270,6 +270,12 @@ clock_tree_synthesis -clk_nets [lmap net [concat $gated_nets $free_nets] {$net g
   -sink_clustering_enable -sink_clustering_max_diameter $cts(leaf_diameter) -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# A leaf buffer or gate stands at the centre of its sinks, which falls on a
+# slice where a group spans the PHY strip and the spine, and a route from a
+# cell on a slice crosses gcells that have no track. The new cells are
+# therefore legalized before the routes that the balance reads.
+detailed_placement
+
 # GLOBAL ROUTES
 # The balance is judged on global routes, since placement estimates put the
 # local trees some 20 ps ahead of the slice pins against global routes.
@@ -290,10 +296,14 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 
 # Every change to the tree is routed incrementally before it is measured.
+# The PHY blocks M1 to M7 up to its pins, so the gcells along its east edge
+# hold exactly one track for each pin there. A reroute that meets them can
+# leave an overflow of one, which the routing stage's full global route
+# clears, so the reroutes here allow it.
 proc reroute {script} {
   global_route -start_incremental
   uplevel 1 $script
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
 
