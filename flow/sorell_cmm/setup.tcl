@@ -83,7 +83,7 @@ set pdn(m8_offset) 2.0
 set pdn(m9_width) 2.0                    ;# the deck's maximum, which the LEF does not state
 set pdn(m9_min_spacing) 1.0
 set pdn(m9_per_column) 7
-set pdn(phy_halo) {0 10 0 10}
+set pdn(phy_halo) {0 10 2 10}               ;# um, west south east north: M5 to M7 straps stop 2 um east of the PHY pins
 set pdn(v6_cut_pitch) 0.078
 set pdn(v8_cut_pitch) 0.114
 set pdn(bump_pitch) 40.0
