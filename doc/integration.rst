@@ -385,7 +385,8 @@ the spine. A placement blockage from (1.08, 70.448) to (71.08, 270.448) um
 keeps a 10 um halo free of cells on its north, east and south sides. The PHY
 abstract blocks M1 to M7 over the whole cell except its pin shapes, which lie
 on the east edge (0.288 um deep, on M4 and M6) and are reached from outside
-the cell. Its supply is ``VDD_PHY`` and ``VSS`` on
+the cell. The block's M5 to M7 straps stop 2 um east of the PHY, so that
+the pins can be reached on M4 and M6. Its supply is ``VDD_PHY`` and ``VSS`` on
 M8 stripes, which the block's M9 straps over the PHY (2.0 um wide, 6.418 um
 pitch) connect to the bumps above.
 

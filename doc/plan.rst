@@ -651,8 +651,10 @@ Top die
    +-----+--------------------------------------------------------+
 
 * The PHY stands on the west die edge, centered on the spine, with a 10 um
-  halo free of cells. It blocks M1 to M7 over itself. Its data pins are on its
-  east edge, with the map channels of the south slices on its south half, the
+  halo free of cells. It blocks M1 to M7 over itself except its pin shapes,
+  and the top's M5 to M7 straps stop 2 um east of it, so that every pin can
+  leave the edge on its own layer before it meets a strap. Its data pins are
+  on its east edge, with the map channels of the south slices on its south half, the
   north slices' on its north half, and channel 8 at the spine.
 * The PHY-interface registers stand in a strip between the halo and the first
   slice column.
