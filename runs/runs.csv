@@ -39,3 +39,6 @@ top_final_distribution,sorell_cmm,views of the balanced slice,6_final,28.0,0.0,-
 top_cts_leaves,sorell_cmm,views of the balanced slice,4_cts,-0.4,-0.4,23.7,,not routed,161482,clock_distribution.rst
 top_final_leaves,sorell_cmm,views of the balanced slice,6_final,28.9,0.0,13.5,,0,161535,clock_distribution.rst
 top_final_retap_trial,sorell_cmm,views of the balanced slice,6_final,32.0,0.0,18.1,,0,161529,clock_distribution.rst
+slice_lane_repair,cmm_slice,WINDOW 3,6_final,5.0,0.0,22.0,,0,9841,lane_enable_repair.rst
+top_lane_tree_stop,sorell_cmm,views of the repaired slice,4_cts (stopped: GRT-0232),,,,71 gcells,not routed,,lane_enable_repair.rst
+top_lane_phy_edge,sorell_cmm,views of the repaired slice,5_route,,,,,116,,lane_enable_repair.rst

@@ -11,54 +11,56 @@ the receive PHY. The top (`sorell_cmm`) holds the PHY interface, the
 distributor, the configuration decoder and the result merger, and returns one
 96-bit result per cycle, 13 cycles after the candidate leaves the PHY.
 
-**Status: releases 1.0 and 1.1 are signed off and released.** Release 1.0
-(slice c3d65cc, top 5b4b609, records eccd605) and release 1.1 (slice
-97361fc with views at a9b9ab4, top 66ff7e5, release run at 69da299) each end
-`SIGNOFF PASS` at both levels from a clean clone with the release bars
-(runs/release.rst). Release 1.1 redesigns the clock distribution
-(runs/clock_distribution.rst). Its one open item is the skew across both
-levels, 97.1 ps against 30 ps (249.9 ps in release 1.0; see Open and
-`signoff/pending`).
-RTL freeze is declared (see Freeze).
+**Status: the lane-enable repair is in the RTL, the PHY views and the
+slice, which is signed off (`SIGNOFF PASS` with the release bars); the
+repaired top has not yet reached GDS, so the top is not signed off for it.**
+The repair holds channel 8's lane enable on, ends a frame short when its map
+lane is switched off, gives the PHY views an early and a late arc at every
+corner, and blocks M4 to M7 over the whole PHY but its pins
+(runs/lane_enable_repair.rst). The slice and its views were built at
+775afe6. The top's builds at 45ce48e and 3ff6719 stopped on the new PHY
+abstract (a tree-stage congestion stop, then 71 router violations at the
+PHY edge), and each cause has a fix in the flow; the build at 556d4a6 was
+still in detailed routing when this pass ended. Releases 1.0 and 1.1 remain
+signed off and released as recorded (runs/release.rst), but their top does
+not match the repaired slice's ports.
 
-![routed top level](doc/images/sorell_cmm_routed.png)
+![routed top level, release 1.1](doc/images/sorell_cmm_routed.png)
 
 ## Targets and results
 
 Figures name the commit and the run that made them. Runs are described in
 `runs/` (table `runs/runs.csv`, sign-off figures in `runs/signoff.csv`).
 "Estimate" marks a figure that rests on the SRAMs' typical-only views. The
-table gives the release 1.1 builds: the slice built at commit 97361fc
-(`make cmm_slice-final`) with its views at a9b9ab4 (`make cmm_slice-views`),
-and the top built at 66ff7e5 (`make sorell_cmm-final`), each from committed
-files; the sign-off runs are `build/signoff/cmm_slice` and
-`build/signoff/sorell_cmm` of those builds. The release run of 69da299
-rebuilt the same databases (same MD5) and repeated every figure below
-(runs/release.rst).
-Release 1.0's figures are in the Releases table below and in the README of
-eccd605.
+slice rows give the repaired slice, built at 775afe6 (`make cmm_slice-final
+cmm_slice-views`, four threads) and signed off in `build/signoff/cmm_slice`
+with `--release`. The top rows give what exists for the repaired top; the
+release 1.1 figures (top 66ff7e5) are quoted where they are the last
+measured, and they are not figures of the repaired design.
 
 | target | limit | result | commit, run |
 |---|---|---|---|
-| throughput | 1 result per cycle | 1.000 | 97361fc, slice sign-off run (bench) |
+| throughput | 1 result per cycle | 1.000 | 775afe6, slice sign-off run (bench) |
 | latency, PHY pins to result | at most 14 cycles | 13 | same |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | pass; 100% and 100%; both levels pass the mutants check | both sign-off runs |
-| cells per slice (synthesis) | planned 22,000, at most 33,000 | 14,768 at `WINDOW` 3 | 97361fc, slice sign-off run (size) |
-| cells at the top (synthesis) | planned 14,000, at most 21,000 | 8,220 | 66ff7e5, top sign-off run (size) |
-| slice outline | 124.416 x 149.040 um, at most 18,545 um2 | 124.416 x 149.040 um, 18,543 um2 | 97361fc, slice sign-off run (goals) |
-| slice timing, every mode and corner | 0 ps or more | setup +9.0 ps, hold +17.8 ps (estimate) | 97361fc, slice sign-off run |
-| slice layout, DRC, LVS, static drop | clean; 0.7% | pass; drop 0.42% VDD, 0.42% VSS | same |
-| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 checks) | same |
-| top timing, every mode and corner | 0 ps or more | setup +28.9 ps (func, SS); hold +13.5 ps (FF), +25.5 ps (SS), +25.7 ps (TT), both modes | 66ff7e5, top sign-off run |
-| top layout, DRC, LVS | clean | DRC, LVS and routing pass; no short, no router marker | same |
-| top electrical and clocks | limits of the sign-off configuration; clock slew 60 ps at TT; port registers within 47.05 ps of the mean | electrical pass; clock slew 47.4 ps at TT; port registers within 22.0 ps at SS | same |
-| static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | slice 0.42% VDD, 0.42% VSS; top 1.24% VDD, 1.22% VSS, 0.63% `VDD_PHY`; summed 1.66%, 1.63% and 0.63%, pass | both sign-off runs (ir); `make ir-sum` |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | 66ff7e5, top sign-off run |
-| SLVT share | at most 35% of cells | 8.3% flat (slice 8.8%, top 1.4%) | `make vt-share` on both final builds |
-| scan chains | at most about 1,200 flops, balanced within 10% per level | slice 741, 742, 742; top 1,102, 1,102, 1,103; all 27 chains shift through at the top (21,107 scan flops, none off a chain); pass at both levels | `make scan-shift` on both final builds |
-| skew across levels | 30 ps at SS | not met: 97.1 ps over both levels (top registers 734 to 832 ps, slice registers 743 to 776 ps, 22.5 ps inside each slice); 130.2 ps in the first release 1.1 build, 249.9 ps in release 1.0; runs/clock_distribution.rst | `make skew` on both final builds |
-| idle power | at most 15% of full load | 6.1% for the chip (3.417 mW against 56.251 mW at TT; 3.909 and 60.193 mW in release 1.0), slice 5.3%; 85.1% of the chip's idle power is the free-running branches | `make idle-power` on both final builds |
-| flat timing, both levels | 0 ps or more | setup +26.4 ps (func, SS), hold +13.3 ps (FF), +24.2 ps (SS), +25.0 ps (TT), both modes; every driver annotated; pass | `make flat-timing` on both final builds |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | pass at RTL at both levels, including the lane-enable and cut-frame cases of `packets` and `random`; 100% and 100%; slice 28/30 and 16/20 | 775afe6, slice sign-off run; top: `make function` at 775afe6 (bench, coverage and mutants pass) |
+| gate-level bench | every bench run on the netlists | slice: synthesized and final netlists pass; top: not run, no repaired top netlist | 775afe6, slice sign-off run (gatesim) |
+| cells per slice (synthesis) | planned 22,000, at most 33,000 | 14,291 at `WINDOW` 3 | 775afe6, slice sign-off run (size) |
+| cells at the top (synthesis) | planned 14,000, at most 21,000 | not measured by sign-off for the repair (8,220 in release 1.1) | |
+| slice outline | 124.416 x 149.040 um, at most 18,545 um2 | 124.416 x 149.040 um, 18,543 um2 | 775afe6, slice sign-off run (goals) |
+| slice timing, every mode and corner | 0 ps or more | setup +5.0 ps, hold +22.0 ps (estimate) | 775afe6, slice sign-off run |
+| slice layout, DRC, LVS, static drop | clean; 0.7% | pass; drop 0.42% VDD, 0.41% VSS | same |
+| slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, `--release`, record 20 of 20) | same |
+| top timing, every mode and corner | 0 ps or more | open: no routed repaired top (release 1.1: setup +28.9 ps, hold +13.5 ps at FF, with the PHY views' single arc) | |
+| top layout, DRC, LVS | clean | open: the build at 3ff6719 ended routing with 116 violations, 71 of them at the PHY edge, which the strap halo of 556d4a6 addresses | runs/lane_enable_repair.rst |
+| top electrical and clocks | limits of the sign-off configuration; clock slew 60 ps at TT; port registers within 47.05 ps of the mean | open: no routed repaired top | |
+| static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | slice 0.42% VDD, 0.41% VSS; top open | 775afe6, slice sign-off run (ir) |
+| top sign-off | SIGNOFF PASS | open: not run on the repaired design | |
+| SLVT share | at most 35% of cells | open for the repaired top (8.3% flat in release 1.1) | |
+| scan chains | at most about 1,200 flops, balanced within 10% per level | slice 742, 742, 742, all three shift through (`make scan-shift LEVEL=cmm_slice`, pass); top open | 775afe6 slice |
+| skew across levels | 30 ps at SS | not met in release 1.1 (97.1 ps); not measured for the repair | `make skew` needs both final builds |
+| idle power | at most 15% of full load | open for the repaired design (6.1% for the chip in release 1.1) | |
+| flat timing, both levels | 0 ps or more | open for the repaired design | |
+| four-state reset run | no control output unknown after reset | pass (`make fourstate` on the repaired RTL) | 775afe6 |
 
 ## Releases
 
@@ -66,6 +68,7 @@ eccd605.
 |---|---|---|---|---|---|
 | 1.0 | slice c3d65cc (`make cmm_slice-final`, four threads) with views at 82288d9; top 5b4b609 (`make sorell_cmm-final THREADS=8`, from before the thread count was pinned) | eccd605 | **SIGNOFF PASS** at both levels, also from a clean clone with the release bars, on databases with the same MD5 (runs/release.rst) | 249.9 ps | released |
 | 1.1 | slice 97361fc with views at a9b9ab4; top 66ff7e5 (each level's thread count pinned in its setup) | 69da299 (release run), this commit (its record) | **SIGNOFF PASS** at both levels with the release bars, from one uninterrupted clean-clone `make release` of 69da299 (3 h 35 min) whose databases have the working builds' MD5; own checks pass except skew (runs/release.rst) | 97.1 ps | released |
+| lane-enable repair | slice 775afe6 with its views; top not yet built to GDS | this commit | slice **SIGNOFF PASS** with the release bars (working build); top not run | not measured | in progress |
 
 ## Layout
 
@@ -112,8 +115,11 @@ sets the sign-off command's parallel jobs.
 
 ## Freeze
 
-The RTL is frozen at the RTL of commit 105322d, which the first complete pass
-used unchanged and which that pass gave no reason to change. The slice outline
+The RTL was frozen at the RTL of commit 105322d, which the first complete pass
+used unchanged and which that pass gave no reason to change. It changed once
+since, at 775afe6, for two faults that failing bench runs showed: channel 8
+locked out by its own lane enable, and a frame that a disabled map lane cut
+being completed by the next frame (runs/lane_enable_repair.rst). The slice outline
 at freeze is 124.416 x 149.040 um (core 122.256 x 146.880 um). From the
 freeze on, an RTL change needs a reason from a report, a review finding or a
 failing test; CI runs the bench, coverage and mutants on every change
@@ -121,20 +127,30 @@ failing test; CI runs the bench, coverage and mutants on every change
 
 ## Open
 
-* Skew across both levels is 97.1 ps against 30 ps (`make skew`, release
-  1.1 builds; 130.2 ps in the first 1.1 build, 249.9 ps in release 1.0),
-  after five attempts. The latest top registers are one gate group that the
-  balance left 35.5 ps late at its largest size, and the slice registers
-  spread 22.5 ps inside each slice (runs/clock_distribution.rst). The late
-  group is traced there: a long-wire stage under its gate, and a retap rule
-  that declined it. A trial top with a wider retap reach, built in a
-  scratch folder, reached 68.7 ps with better setup and hold; it is
-  recorded there and not released.
-* Mutants that survive the sign-off's mutant checks (both pass their bars):
-  slice 0, 4, 93, 99 and 110, top 97 (runs/release.rst, release 1.1
-  section). Two of them are test gaps (a result loading in the cycle that
-  reset arrives; a last word without a header of its own); the bench is
-  locked, so no test was added.
+* The repaired top is not yet at GDS, so its sign-off, flat timing, skew,
+  idle power, SLVT share, scan shift and hand-off views are open for the
+  repair. Its build at 556d4a6 (flow fixes for the blocked PHY abstract:
+  legalized leaf buffers and gates before the tree's global routes, the tree
+  stage's reroutes allowing the one-track overflow at the PHY edge, and
+  straps kept 2 um off the PHY) was in detailed routing when this pass
+  ended, at 90 violations after eight iterations, of which 85 were
+  `Rect Only` on the double-width trunk nets that the finishing stage routes
+  again with a spacing-only rule. Its late router iterations took about six
+  minutes each, against under one minute in the build before, for a reason
+  not traced.
+* Skew across both levels was 97.1 ps against 30 ps in release 1.1 (`make
+  skew`), after five attempts (runs/clock_distribution.rst). The repaired
+  top carries the wider retap reach that gave 68.7 ps in a trial top; it has
+  not been measured.
+* Mutants that survive the slice's mutant checks (both pass their bars): 0
+  (a read enable during reset, which loads only the word registers), 4 (a
+  result loading in the cycle that reset arrives, a test gap also listed for
+  release 1.1), 92 (any slice-bus word decoded as packet data), 100 (the
+  path-table SRAM enabled every cycle), 102 (one stage valid left out of the
+  root gate enable) and 111 (the root gate held open after reset). Of these,
+  92 and 102 were not traced. The top's `make function` run at 775afe6 left
+  12, 92 and 98 (root gate enables held at 1 in slices 6 and 7, a map read
+  enable held at 1 in slice 4). The bench is locked, so no test was added.
 * `WINDOW` 2 is tested by the project's own target (`make bench-window2`),
   because `signoff` builds the design once and a second bench with a define
   ran against the `WINDOW` 3 netlist.
@@ -146,18 +162,17 @@ failing test; CI runs the bench, coverage and mutants on every change
   (runs/slice_view_boundary.rst). The worst boundary paths agree within
   1.8 ps.
 
-Fixed in this pass: each level's setup pins its thread count; the slice
-views carry clock-slew tables and an early copy of each output arc, which
-closed the 12.5 ps between flat timing and the top's sign-off on the worst
-boundary path (runs/slice_view_boundary.rst); the slice tree is balanced
-after the tree builder (22.5 ps inside the slice, from 46.5 ps, and 21.6 ps
-shorter; runs/slice_clock_tree.rst); the hand-off views of the release 1.1
-builds are written (`make handoff` at 1690a97, its SDC and GDS checks passed;
-manifest in `runs/handoff_manifest.csv`); the top's leaves hold their slew on
-extraction (at most 20 registers over 30 um, sizes that keep the slew), which
-removed the finish stage's per-register clock buffers and with them the
-top's hold, clock-slew and port-skew misses (runs/clock_distribution.rst).
+Fixed in this pass: channel 8 stays enabled whatever bit 8 of a PHY-control
+payload holds; a frame that is filling when its map lane goes off ends
+short, in launch order (the new slice input `map_lane_off`); the PHY views
+carry a late (240 ps) and an early (50 ps) output arc at every corner; the
+PHY abstract blocks M1 to M7 over the whole cell but its pins, and the
+floorplan check fails on any open band (it found 1,238 on the previous
+abstract). The locked bench runs that failed on the frozen RTL (`packets`,
+`random` seeds 1 to 4) pass at both levels and at `WINDOW` 2, and the
+model's self-check follows the new rules (runs/lane_enable_repair.rst).
 
-The layout pictures of both levels, placed and routed, and the top's clock
-nets alone (`doc/images/sorell_cmm_clock.png`) are in `doc/images/`, written
-by `flow/image.tcl` (`make LEVEL-image`).
+The layout pictures of both levels, placed and routed, and each level's
+clock nets alone are in `doc/images/`, written by `flow/image.tcl` (`make
+LEVEL-image`): the slice's from the repaired slice (775afe6), the top's from
+release 1.1 (66ff7e5).
