@@ -386,7 +386,7 @@ if {$finish(eco_repair) && ($setup_slack < $finish(eco_setup_margin) || $hold_sl
   # go too, and the route runs again.
   for {set attempt 1} {1} {incr attempt} {
     set log $reports/6_eco_route_$attempt.log
-    if {![catch {tee -file $log [list detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $route(end_iterations) -verbose 1]} message]} break
+    if {![catch {tee -file $log [list detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter $finish(eco_route_iterations) -verbose 1]} message]} break
     if {$attempt >= $finish(eco_route_attempts)} { error "eco: detailed route failed $attempt times: $message" }
     set handle [open $log]
     set text [read $handle]

@@ -150,7 +150,7 @@ set cts(delay_limit) 40
 set route(signal_layers) M2-M7
 set route(clock_layers) M4-M7
 set route(adjustment) 0.25
-set route(end_iterations) 20
+set route(end_iterations) 8                ;# the trunk's rect-only markers stay until the finish stage routes it again
 set route(setup_margin) 15                ;# ps, as at the slice
 set route(slew_margin) 25                 ;# %, extraction read 30 pins over the limit where global routes read none; a trial at 25/20 left 7
 set route(cap_margin) 20                  ;# %
@@ -171,4 +171,5 @@ set finish(eco_clock_slew) 55             ;# ps at TT, 5 ps inside the clock sle
 set finish(eco_leaf_fanout) 20            ;# registers at most on each part of a split leaf
 set finish(eco_leaf_step) 1               ;# sizes above the tree stage's size for a part's fanout
 set finish(eco_route_attempts) 3
+set finish(eco_route_iterations) 20
 set finish(eco_route) full               ;# full or incremental (see eco.tcl)
