@@ -185,19 +185,34 @@ the flow repairs it as the specification plans, with delay cells in the PHY
 strip.
 
 Its detailed routing went from 7,270 violations after the first pass to 90
-after eight iterations::
+after eight iterations. From the ninth iteration on, each took three to
+eight minutes and 22 GB, against under one minute in the build at 3ff6719,
+without a change in the count; the cause was not traced. Since the finish
+stage routes every net again with a spacing-only trunk rule, the routing
+stage now stops after eight iterations (d96a82e) and the finish stage keeps
+its own twenty. The tree stage so built repeated the earlier one exactly
+(the same PHY leaf, balance and 2,504 hold buffers).
 
+The routing stage of d96a82e ended with 90 violations, every one on the
+trunk nets, and none at the PHY edge::
+
+   [INFO DRT-0199]   Number of violations = 90.
    Viol/Layer          M2     V3     M4     M5
    CutSpcTbl            0      1      0      0
    Metal Spacing        0      0      4      0
    Rect Only            6      0      7     72
+   violation type: Metal Spacing
+     srcs: net:VDD net:clkbuf_trunk_4_net
+     bbox = (492.8320, 170.9160) - (492.8970, 170.9220) on Layer M4
 
-The ``Rect Only`` markers are again on the trunk. Where the other five lie was
-not read, since the router writes its report only at the end. From the ninth
-iteration on, each iteration took three to eight minutes and 22 GB, against
-under one minute in the build at 3ff6719; the cause was not traced. This
-pass ended with that build still routing, so it has no final database, no
-sign-off run, no flat timing and no own checks.
+Its global route still reported the one-track overflow at the PHY clock pin
+(``phy_data[530]``, ``phy_data[531]`` and ``clkbuf_phy_net`` at 60.42 to
+60.99 um, 169.86 to 170.43 um) and went on, and the detailed route then
+reached every PHY pin with no marker. The four ``Metal Spacing`` markers and
+the cut-spacing marker are on ``clkbuf_trunk_4_net`` as well. Setup after repair at global route was
++10.5 ps (flow report). The finish stage was running when this pass ended,
+so the repaired top has no final database, no sign-off run, no flat timing
+and no own checks yet.
 
 What was not run
 ----------------

@@ -20,10 +20,12 @@ corner, and blocks M4 to M7 over the whole PHY but its pins
 (runs/lane_enable_repair.rst). The slice and its views were built at
 775afe6. The top's builds at 45ce48e and 3ff6719 stopped on the new PHY
 abstract (a tree-stage congestion stop, then 71 router violations at the
-PHY edge), and each cause has a fix in the flow; the build at 556d4a6 was
-still in detailed routing when this pass ended. Releases 1.0 and 1.1 remain
-signed off and released as recorded (runs/release.rst), but their top does
-not match the repaired slice's ports.
+PHY edge), and each cause has a fix in the flow. The build at d96a82e
+passed the tree stage and ended its routing stage with no marker at the PHY
+edge (90 markers, all on the trunk nets, which the finish stage routes
+again); its finish stage was running when this pass ended. Releases 1.0 and
+1.1 remain signed off and released as recorded (runs/release.rst), but
+their top does not match the repaired slice's ports.
 
 ![routed top level, release 1.1](doc/images/sorell_cmm_routed.png)
 
@@ -51,7 +53,7 @@ measured, and they are not figures of the repaired design.
 | slice layout, DRC, LVS, static drop | clean; 0.7% | pass; drop 0.42% VDD, 0.41% VSS | same |
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, `--release`, record 20 of 20) | same |
 | top timing, every mode and corner | 0 ps or more | open: no routed repaired top (release 1.1: setup +28.9 ps, hold +13.5 ps at FF, with the PHY views' single arc) | |
-| top layout, DRC, LVS | clean | open: the build at 3ff6719 ended routing with 116 violations, 71 of them at the PHY edge, which the strap halo of 556d4a6 addresses | runs/lane_enable_repair.rst |
+| top layout, DRC, LVS | clean | open: no final repaired top. The routing stage at 3ff6719 ended with 116 markers, 71 at the PHY edge; at d96a82e, with straps kept 2 um off the PHY, with 90, none at the PHY edge and all on the trunk nets that the finish stage routes again | runs/lane_enable_repair.rst |
 | top electrical and clocks | limits of the sign-off configuration; clock slew 60 ps at TT; port registers within 47.05 ps of the mean | open: no routed repaired top | |
 | static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | slice 0.42% VDD, 0.41% VSS; top open | 775afe6, slice sign-off run (ir) |
 | top sign-off | SIGNOFF PASS | open: not run on the repaired design | |
@@ -129,15 +131,13 @@ failing test; CI runs the bench, coverage and mutants on every change
 
 * The repaired top is not yet at GDS, so its sign-off, flat timing, skew,
   idle power, SLVT share, scan shift and hand-off views are open for the
-  repair. Its build at 556d4a6 (flow fixes for the blocked PHY abstract:
+  repair. Its build at d96a82e (flow fixes for the blocked PHY abstract:
   legalized leaf buffers and gates before the tree's global routes, the tree
-  stage's reroutes allowing the one-track overflow at the PHY edge, and
-  straps kept 2 um off the PHY) was in detailed routing when this pass
-  ended, at 90 violations after eight iterations, of which 85 were
-  `Rect Only` on the double-width trunk nets that the finishing stage routes
-  again with a spacing-only rule. Its late router iterations took about six
-  minutes each, against under one minute in the build before, for a reason
-  not traced.
+  stage's reroutes allowing the one-track overflow at the PHY edge, straps
+  kept 2 um off the PHY, and eight router iterations in the routing stage)
+  had finished its routing stage with no marker at the PHY edge and was in
+  its finish stage when this pass ended. A clean-clone release run follows
+  once it is signed off.
 * Skew across both levels was 97.1 ps against 30 ps in release 1.1 (`make
   skew`), after five attempts (runs/clock_distribution.rst). The repaired
   top carries the wider retap reach that gave 68.7 ps in a trial top; it has
@@ -170,7 +170,10 @@ PHY abstract blocks M1 to M7 over the whole cell but its pins, and the
 floorplan check fails on any open band (it found 1,238 on the previous
 abstract). The locked bench runs that failed on the frozen RTL (`packets`,
 `random` seeds 1 to 4) pass at both levels and at `WINDOW` 2, and the
-model's self-check follows the new rules (runs/lane_enable_repair.rst).
+model's self-check follows the new rules. The top flow gained what the
+blocked PHY abstract needed: leaf buffers and gates legalized before the
+tree's global routes, reroutes that allow the one-track overflow at the PHY
+edge, and straps kept 2 um off the PHY (runs/lane_enable_repair.rst).
 
 The layout pictures of both levels, placed and routed, and each level's
 clock nets alone are in `doc/images/`, written by `flow/image.tcl` (`make
