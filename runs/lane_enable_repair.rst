@@ -210,9 +210,20 @@ Its global route still reported the one-track overflow at the PHY clock pin
 60.99 um, 169.86 to 170.43 um) and went on, and the detailed route then
 reached every PHY pin with no marker. The four ``Metal Spacing`` markers and
 the cut-spacing marker are on ``clkbuf_trunk_4_net`` as well. Setup after repair at global route was
-+10.5 ps (flow report). The finish stage was running when this pass ended,
-so the repaired top has no final database, no sign-off run, no flat timing
-and no own checks yet.
++10.5 ps (flow report).
+
+The finish stage read the routed database with extracted parasitics and
+repaired hold before it routed every net again::
+
+   eco: worst setup slack 56.6 ps, hold slack -14.3 ps on extracted parasitics
+   eco: 0 register clock pins over 55 ps of slew at the typical corner
+   [INFO RSZ-0046] Found 195 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 307 hold buffers.
+   eco: 0 delay cells added by hand; setup slack 56.6 ps, hold slack 20.0 ps before routing
+   eco: 307 cells new, moved or changed; 16458 nets routed again
+
+Its detailed route was running when this pass ended, so the repaired top has
+no final database, no sign-off run, no flat timing and no own checks yet.
 
 What was not run
 ----------------
