@@ -222,8 +222,15 @@ repaired hold before it routed every net again::
    eco: 0 delay cells added by hand; setup slack 56.6 ps, hold slack 20.0 ps before routing
    eco: 307 cells new, moved or changed; 16458 nets routed again
 
-Its detailed route was running when this pass ended, so the repaired top has
-no final database, no sign-off run, no flat timing and no own checks yet.
+Its detailed route went from 6,563 violations after the first pass through
+1,008, 664 and 21 to none after the fifth iteration::
+
+   [INFO DRT-0199]   Number of violations = 21.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The stage's fill, extraction and GDS were still running when this pass
+ended, so the repaired top has no final database, no sign-off run, no flat
+timing and no own checks yet.
 
 What was not run
 ----------------

@@ -23,7 +23,8 @@ abstract (a tree-stage congestion stop, then 71 router violations at the
 PHY edge), and each cause has a fix in the flow. The build at d96a82e
 passed the tree stage and ended its routing stage with no marker at the PHY
 edge (90 markers, all on the trunk nets, which the finish stage routes
-again); its finish stage was running when this pass ended. Releases 1.0 and
+again); its finish stage's full route reached no marker after five
+iterations, and the stage was writing its GDS when this pass ended. Releases 1.0 and
 1.1 remain signed off and released as recorded (runs/release.rst), but
 their top does not match the repaired slice's ports.
 
@@ -135,8 +136,9 @@ failing test; CI runs the bench, coverage and mutants on every change
   legalized leaf buffers and gates before the tree's global routes, the tree
   stage's reroutes allowing the one-track overflow at the PHY edge, straps
   kept 2 um off the PHY, and eight router iterations in the routing stage)
-  had finished its routing stage with no marker at the PHY edge and was in
-  its finish stage when this pass ended. A clean-clone release run follows
+  had finished its routing stage with no marker at the PHY edge, and its
+  finish stage's full route reached no marker, but the stage had not
+  written its database when this pass ended. A clean-clone release run follows
   once it is signed off.
 * Skew across both levels was 97.1 ps against 30 ps in release 1.1 (`make
   skew`), after five attempts (runs/clock_distribution.rst). The repaired
