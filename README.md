@@ -24,7 +24,7 @@ PHY edge), and each cause has a fix in the flow. The build at d96a82e
 passed the tree stage and ended its routing stage with no marker at the PHY
 edge (90 markers, all on the trunk nets, which the finish stage routes
 again); its finish stage's full route reached no marker after five
-iterations, and the stage was writing its GDS when this pass ended. Releases 1.0 and
+iterations, and the stage had not finished when this pass ended. Releases 1.0 and
 1.1 remain signed off and released as recorded (runs/release.rst), but
 their top does not match the repaired slice's ports.
 
