@@ -228,9 +228,9 @@ Its detailed route went from 6,563 violations after the first pass through
    [INFO DRT-0199]   Number of violations = 21.
    [INFO DRT-0199]   Number of violations = 0.
 
-The stage's fill, extraction and GDS were still running when this pass
-ended, so the repaired top has no final database, no sign-off run, no flat
-timing and no own checks yet.
+The stage then wrote the final database and GDS. Its own report (flow
+parasitics, not sign-off) reads setup +42.4 ps at SS and hold +16.6 ps,
+with 6,424 repair buffers and a design area of 161,626 um2 without fill.
 
 What was not run
 ----------------
@@ -241,3 +241,22 @@ What was not run
   so release 1.1's top figures are not figures of this design.
 * A clean-clone release run. Two were started and stopped when the top flow
   needed the fixes above.
+
+Top sign-off
+------------
+
+The top's sign-off ran on the build at d96a82e with ``--record`` (so its
+``record`` check compares nothing). Timing with the PHY's early and late
+arcs at every corner::
+
+   func SS setup +42.4 ps   (u_slice0 to the top)
+   func SS hold  +16.6 ps   (u_phy, PHY data)
+   func TT hold  +22.6 ps
+   func FF hold  +16.8 ps
+
+When this pass ended the run had passed 26 checks (among them ``slack`` 30 of
+30, ``lvs`` 7 of 7, ``ir`` 3 of 3, ``electrical``, ``clocks``, ``bench``,
+``gatesim`` 20 of 20 and ``mutants``), and ``routing``, ``drc``,
+``levels``, ``goals`` and ``record`` had not finished. The top is therefore
+not signed off for the repair. Flat timing, the own checks, the hand-off
+views and a release run were not run.

@@ -43,3 +43,4 @@ slice_lane_repair,cmm_slice,WINDOW 3,6_final,5.0,0.0,22.0,,0,9841,lane_enable_re
 top_lane_tree_stop,sorell_cmm,views of the repaired slice,4_cts (stopped: GRT-0232),,,,71 gcells,not routed,,lane_enable_repair.rst
 top_lane_phy_edge,sorell_cmm,views of the repaired slice,5_route,,,,,116,,lane_enable_repair.rst
 top_lane_route,sorell_cmm,views of the repaired slice,5_route,10.5,0.0,,,90,,lane_enable_repair.rst
+top_lane_final,sorell_cmm,views of the repaired slice,6_final,42.4,0.0,16.6,,0,161626,lane_enable_repair.rst

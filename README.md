@@ -11,24 +11,23 @@ the receive PHY. The top (`sorell_cmm`) holds the PHY interface, the
 distributor, the configuration decoder and the result merger, and returns one
 96-bit result per cycle, 13 cycles after the candidate leaves the PHY.
 
-**Status: the lane-enable repair is in the RTL, the PHY views and the
-slice, which is signed off (`SIGNOFF PASS` with the release bars); the
-repaired top has not yet reached GDS, so the top is not signed off for it.**
-The repair holds channel 8's lane enable on, ends a frame short when its map
-lane is switched off, gives the PHY views an early and a late arc at every
-corner, and blocks M4 to M7 over the whole PHY but its pins
-(runs/lane_enable_repair.rst). The slice and its views were built at
-775afe6. The top's builds at 45ce48e and 3ff6719 stopped on the new PHY
-abstract (a tree-stage congestion stop, then 71 router violations at the
-PHY edge), and each cause has a fix in the flow. The build at d96a82e
-passed the tree stage and ended its routing stage with no marker at the PHY
-edge (90 markers, all on the trunk nets, which the finish stage routes
-again); its finish stage's full route reached no marker after five
-iterations, and the stage had not finished when this pass ended. Releases 1.0 and
-1.1 remain signed off and released as recorded (runs/release.rst), but
-their top does not match the repaired slice's ports.
+**Status: the lane-enable repair is built at both levels. The slice is
+signed off (`SIGNOFF PASS` with the release bars); the repaired top reached
+GDS at d96a82e and its sign-off run had passed every check it had finished
+(timing, LVS, IR drop, bench, gate-level bench, mutants among them) when
+this pass ended, with routing, DRC, levels, goals and record still
+running, so the top is not yet signed off.** The repair holds channel 8's
+lane enable on, ends a frame short when its map lane is switched off, gives
+the PHY views an early and a late arc at every corner, and blocks M4 to M7
+over the whole PHY but its pins (runs/lane_enable_repair.rst). The slice and
+its views were built at 775afe6. The top's builds at 45ce48e and 3ff6719
+stopped on the new PHY abstract (a tree-stage congestion stop, then 71
+router violations at the PHY edge); each cause has a fix in the flow, and
+the build at d96a82e routed with no violation. Releases 1.0 and 1.1 remain
+signed off and released as recorded (runs/release.rst), but their top does
+not match the repaired slice's ports.
 
-![routed top level, release 1.1](doc/images/sorell_cmm_routed.png)
+![routed top level, build d96a82e](doc/images/sorell_cmm_routed.png)
 
 ## Targets and results
 
@@ -46,18 +45,18 @@ measured, and they are not figures of the repaired design.
 | throughput | 1 result per cycle | 1.000 | 775afe6, slice sign-off run (bench) |
 | latency, PHY pins to result | at most 14 cycles | 13 | same |
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | pass at RTL at both levels, including the lane-enable and cut-frame cases of `packets` and `random`; 100% and 100%; slice 28/30 and 16/20 | 775afe6, slice sign-off run; top: `make function` at 775afe6 (bench, coverage and mutants pass) |
-| gate-level bench | every bench run on the netlists | slice: synthesized and final netlists pass; top: not run, no repaired top netlist | 775afe6, slice sign-off run (gatesim) |
+| gate-level bench | every bench run on the netlists | pass at both levels (synthesized and final netlists, 20 of 20 each) | 775afe6 slice and d96a82e top sign-off runs (gatesim) |
 | cells per slice (synthesis) | planned 22,000, at most 33,000 | 14,291 at `WINDOW` 3 | 775afe6, slice sign-off run (size) |
 | cells at the top (synthesis) | planned 14,000, at most 21,000 | not measured by sign-off for the repair (8,220 in release 1.1) | |
 | slice outline | 124.416 x 149.040 um, at most 18,545 um2 | 124.416 x 149.040 um, 18,543 um2 | 775afe6, slice sign-off run (goals) |
 | slice timing, every mode and corner | 0 ps or more | setup +5.0 ps, hold +22.0 ps (estimate) | 775afe6, slice sign-off run |
 | slice layout, DRC, LVS, static drop | clean; 0.7% | pass; drop 0.42% VDD, 0.41% VSS | same |
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, `--release`, record 20 of 20) | same |
-| top timing, every mode and corner | 0 ps or more | open: no routed repaired top (release 1.1: setup +28.9 ps, hold +13.5 ps at FF, with the PHY views' single arc) | |
-| top layout, DRC, LVS | clean | open: no final repaired top. The routing stage at 3ff6719 ended with 116 markers, 71 at the PHY edge; at d96a82e, with straps kept 2 um off the PHY, with 90, none at the PHY edge and all on the trunk nets that the finish stage routes again | runs/lane_enable_repair.rst |
-| top electrical and clocks | limits of the sign-off configuration; clock slew 60 ps at TT; port registers within 47.05 ps of the mean | open: no routed repaired top | |
-| static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | slice 0.42% VDD, 0.41% VSS; top open | 775afe6, slice sign-off run (ir) |
-| top sign-off | SIGNOFF PASS | open: not run on the repaired design | |
+| top timing, every mode and corner | 0 ps or more | setup +42.4 ps (func, SS); hold +16.6 ps (SS, from the PHY data with its 50 ps early arc), +22.6 ps (TT), +16.8 ps (FF), both modes; sign-off `slack` 30 of 30 | d96a82e, top sign-off run (`--record`) |
+| top layout, DRC, LVS | clean | LVS pass (7 of 7); router ended with no violation after five iterations of the finish stage's full route; sign-off DRC and routing not finished at the end of this pass | d96a82e, top sign-off run |
+| top electrical and clocks | limits of the sign-off configuration; clock slew 60 ps at TT; port registers within 47.05 ps of the mean | electrical pass (13 of 13), clocks pass (10 of 10) | d96a82e, top sign-off run |
+| static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | slice 0.42% VDD, 0.41% VSS; top sign-off `ir` pass (3 of 3); `make ir-sum` not run | 775afe6 slice and d96a82e top sign-off runs (ir) |
+| top sign-off | SIGNOFF PASS | open: 26 checks passed, routing, drc, levels, goals and record unfinished at the end of this pass | d96a82e, top sign-off run |
 | SLVT share | at most 35% of cells | open for the repaired top (8.3% flat in release 1.1) | |
 | scan chains | at most about 1,200 flops, balanced within 10% per level | slice 742, 742, 742, all three shift through (`make scan-shift LEVEL=cmm_slice`, pass); top open | 775afe6 slice |
 | skew across levels | 30 ps at SS | not met in release 1.1 (97.1 ps); not measured for the repair | `make skew` needs both final builds |
@@ -130,16 +129,11 @@ failing test; CI runs the bench, coverage and mutants on every change
 
 ## Open
 
-* The repaired top is not yet at GDS, so its sign-off, flat timing, skew,
-  idle power, SLVT share, scan shift and hand-off views are open for the
-  repair. Its build at d96a82e (flow fixes for the blocked PHY abstract:
-  legalized leaf buffers and gates before the tree's global routes, the tree
-  stage's reroutes allowing the one-track overflow at the PHY edge, straps
-  kept 2 um off the PHY, and eight router iterations in the routing stage)
-  had finished its routing stage with no marker at the PHY edge, and its
-  finish stage's full route reached no marker, but the stage had not
-  written its database when this pass ended. A clean-clone release run follows
-  once it is signed off.
+* The repaired top (d96a82e) reached GDS at the end of this pass. Its
+  sign-off run had passed 26 checks with routing, DRC, levels, goals and
+  record unfinished; flat timing, skew, idle power, SLVT share, IR sum, top
+  scan shift, the hand-off views and a clean-clone release run are still to
+  run on it.
 * Skew across both levels was 97.1 ps against 30 ps in release 1.1 (`make
   skew`), after five attempts (runs/clock_distribution.rst). The repaired
   top carries the wider retap reach that gave 68.7 ps in a trial top; it has
@@ -180,4 +174,4 @@ edge, and straps kept 2 um off the PHY (runs/lane_enable_repair.rst).
 The layout pictures of both levels, placed and routed, and each level's
 clock nets alone are in `doc/images/`, written by `flow/image.tcl` (`make
 LEVEL-image`): the slice's from the repaired slice (775afe6), the top's from
-release 1.1 (66ff7e5).
+the repaired top (d96a82e).
