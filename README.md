@@ -70,7 +70,7 @@ measured, and they are not figures of the repaired design.
 |---|---|---|---|---|---|
 | 1.0 | slice c3d65cc (`make cmm_slice-final`, four threads) with views at 82288d9; top 5b4b609 (`make sorell_cmm-final THREADS=8`, from before the thread count was pinned) | eccd605 | **SIGNOFF PASS** at both levels, also from a clean clone with the release bars, on databases with the same MD5 (runs/release.rst) | 249.9 ps | released |
 | 1.1 | slice 97361fc with views at a9b9ab4; top 66ff7e5 (each level's thread count pinned in its setup) | 69da299 (release run), this commit (its record) | **SIGNOFF PASS** at both levels with the release bars, from one uninterrupted clean-clone `make release` of 69da299 (3 h 35 min) whose databases have the working builds' MD5; own checks pass except skew (runs/release.rst) | 97.1 ps | released |
-| lane-enable repair | slice 775afe6 with its views; top not yet built to GDS | this commit | slice **SIGNOFF PASS** with the release bars (working build); top not run | not measured | in progress |
+| lane-enable repair | slice 775afe6 with its views; top d96a82e | this commit | slice **SIGNOFF PASS** with the release bars (working build); top sign-off unfinished (26 checks passed) | not measured | in progress |
 
 ## Layout
 
