@@ -11,10 +11,10 @@ Release 1.0 passes the sign-off command with ``SIGNOFF PASS`` at both
 levels, and every figure here comes from its builds (slice c3d65cc with its
 views of 82288d9, top 5b4b609) unless it names release 1.1. Release 1.1
 changes the clock distribution and the slice views. Both its levels pass
-(slice 97361fc, top 66ff7e5), and its hand-off views are written
-(``runs/handoff_manifest.csv``), but no release run from a clean clone has
-built that top, so it is not yet the release to integrate. One check of our own across both levels, skew,
-does not pass in either release.
+(slice 97361fc, top 66ff7e5), also in a release run from a clean clone
+(README, Releases), and its hand-off views are written
+(``runs/handoff_manifest.csv``). One check of our own across both levels,
+skew, does not pass in either release.
 The runs are:
 
 .. list-table::
@@ -78,7 +78,11 @@ the same slacks as the project constraints.
        ``cmm_rx_phy_model.sv``, ``cmm_phy_feed_pkg.sv``
      - the PHY views we wrote from the datasheet figures, a port-only stub,
        and the simulation model with the package through which a testbench
-       feeds it
+       feeds it: at each rising edge of ``clk`` the model launches the words
+       that the package's feed variables hold before that edge, with
+       ``rx_valid`` masked by ``ctl_lane_en`` as sampled at that edge, so a
+       lane-enable write on the pins at L+3 masks the words launched from
+       L+4
 
 Points that integration must know:
 
@@ -272,10 +276,7 @@ more than one period later. This is correct only if the sorter's capture
 clock arrives with the same insertion as our registers, which the design
 specification assumes (Clocking, Result port registers). A sorter clocked at
 the chip's edge without that insertion must use the Liberty arcs, and then
-the 420 ps output delay cannot be met at SS. Note that the budget table of
-the design specification counts this budget from the ``clk`` pin with the
-insertion included, which disagrees with the constraints that sign-off reads.
-The figures here follow the constraints.
+the 420 ps output delay cannot be met at SS.
 
 ``rst_n`` is synchronous and active low, and the block has no reset
 synchronizer. The chip must drive it from the ``clk`` domain within the input

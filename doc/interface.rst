@@ -392,13 +392,20 @@ result leaves in any cycle.
      - ``bad_cand``
    * - 8
      - 40:32
-     - PHY ``stat_lock``
+     - PHY ``stat_lock`` as the PHY interface captures it at edge R+10, for
+       a request launched at edge R
 
-Set states are 0 empty, 1 filling and 2 complete. A status request reads the
-counters and states as they stand when its result is formed. A map word or
-channel-8 word launched within 16 cycles before or after the request may or
-may not be counted in it (the order is free); outside that window the result
-is exact.
+Set states are 0 empty, 1 filling and 2 complete. The event id of a set is 0
+after reset and otherwise that of the last header written to the set; a set
+emptied by a short frame keeps it. A status request reads the counters and
+states as they stand when its result is formed. A map word or channel-8 word
+launched within 16 cycles before or after the request may or may not be
+counted in it (the order is free); outside that window the result is exact.
+Within the window each field shows its state after every word launched up to
+one fixed edge, never part of one word's effect: for a request launched at
+edge R, the slice fields (counters and set states) after every word launched
+up to edge R+3, and the top's four counters after every word launched up to
+edge R+8.
 
 Matching
 --------
@@ -486,10 +493,13 @@ and a word launched from edge a-9 to edge r+2 is dropped and gets no result.
 The minimum reset length is 4 cycles of ``rst_n`` low. It covers the port
 register, two fan-out stages, the slice reset register, the cycle that the
 slice root clock gate needs to open, and one clock edge at every gated
-register. Reset clears the buffer set states, word counters, staged packets,
-written-entry maps, thresholds (to 4095), PHY controls (lanes enabled,
-``ctl_eq_boost`` = 0), counters and every pipeline valid. It does not clear
-the SRAM contents.
+register. Reset clears the buffer set states and ids, word counters, staged
+packets, written-entry maps, thresholds (to 4095), PHY controls (lanes
+enabled, ``ctl_eq_boost`` = 0), counters and every pipeline valid. It does not
+clear the SRAM contents. On the PHY control pins, a PHY-control write whose
+data word is launched at edge a or earlier shows at L+3 as usual (so as late
+as a+3), and the reset values show from edge a+4 until the first write after
+reset.
 
 Slice ports (``cmm_slice``)
 ---------------------------
