@@ -23,15 +23,15 @@ sorell_cmm,bench_latency_cycles,13
 sorell_cmm,bench_load_end_ns,1940.81
 sorell_cmm,bench_load_start_ns,505.788
 sorell_cmm,bench_results_per_cycle,1
-sorell_cmm,cell_area_um2,2183.3
+sorell_cmm,cell_area_um2,2274.04
 sorell_cmm,core_area_um2,216420
 sorell_cmm,die_area_um2,218536
 sorell_cmm,excepted_endpoints,54
 sorell_cmm,exceptions,3
-sorell_cmm,hold_slack_ns,0.013502
+sorell_cmm,hold_slack_ns,0.016628
 sorell_cmm,period_ns,0.941
-sorell_cmm,power_mw,1046.32
-sorell_cmm,setup_slack_ns,0.028898
-sorell_cmm,synth_cells,8220
-sorell_cmm,timed_endpoints,19086
-sorell_cmm,wire_length_um,437574
+sorell_cmm,power_mw,1046.78
+sorell_cmm,setup_slack_ns,0.042373
+sorell_cmm,synth_cells,8346
+sorell_cmm,timed_endpoints,19330
+sorell_cmm,wire_length_um,441002
