@@ -143,8 +143,14 @@ failing test; CI runs the bench, coverage and mutants on every change
   result loading in the cycle that reset arrives, a test gap also listed for
   release 1.1), 92 (any slice-bus word decoded as packet data), 100 (the
   path-table SRAM enabled every cycle), 102 (one stage valid left out of the
-  root gate enable) and 111 (the root gate held open after reset). Of these,
-  92 and 102 were not traced. The top's `make function` run at 775afe6 left
+  root gate enable) and 111 (the root gate held open after reset). 92 and
+  102 were traced by reading the RTL, not proven: the configuration decoder
+  forwards data words to a slice only inside a packet that a header opened
+  and that no other word has abandoned, so the extra words that 92 takes as
+  data are always followed by a header before any last word; under 102 a
+  threshold write that finds the root gate closed waits in stage 4 and moves
+  on with the next word that opens the gate, still ahead of every later
+  candidate. The top's `make function` run at 775afe6 left
   12, 92 and 98 (root gate enables held at 1 in slices 6 and 7, a map read
   enable held at 1 in slice 4). The bench is locked, so no test was added.
 * `WINDOW` 2 is tested by the project's own target (`make bench-window2`),
