@@ -179,6 +179,14 @@ that changed with its rebuild on the derated slice views are given for
        as the project constraints): outputs +30.1 ps setup, +245.8 ps
        hold; +123.5 ps hold at FF.
 
+For the lane-enable repair (slice 775afe6, top d96a82e), whose PHY views give
+the PHY data an early arc of 50 ps and a late one of 240 ps at every corner,
+R8 reads as follows in the top's sign-off run: worst hold +16.6 ps at SS, on
+the PHY data; +22.6 ps at TT, where the PHY data has +24.1 ps; +16.8 ps at FF,
+where the PHY data is not among the five reported paths (+16.8 to +17.6 ps),
+so it has +17.6 ps or more.
+Flat timing across both levels passes hold at every corner (+16.6 ps at SS
+and FF, +22.3 ps at TT) and setup (+36.0 ps at SS).
 
 Review of the clock distribution
 --------------------------------
