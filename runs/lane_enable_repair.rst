@@ -295,3 +295,28 @@ scan flops, none off a chain, the 24 slice chains of 742 flops and the top's
 three of 1,117, 1,118 and 1,118 each shifted through with the expected delay
 and inversion.
 
+Release bars and hand-off views
+-------------------------------
+
+With the record committed (32b7167), the top's sign-off ran again with the
+release bars on the same build (``signoff run signoff/sorell_cmm.toml -j 7
+--release --out build/signoff/rel_sorell_cmm``)::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sorell_cmm: 31 passed; not applicable: frozen, antenna, faults
+
+The slice had passed with the release bars on its build at 775afe6 (29
+checks, record 20 of 20). ``make handoff THREADS=4`` then wrote the hand-off
+views of both levels (40 files, ``runs/handoff_manifest.csv``). Its checks
+pass: the written SDC of every mode and corner gives the project
+constraints' slacks (top, func, SS: hold 16.628 ps in both, inputs 105.053
+ps, outputs 199.172 and 199.171 ps), and the GDS check finds the eight slices
+and the PHY in the top (``GDS CHECK PASS``).
+
+What was not run
+----------------
+
+* A clean-clone release run of the repaired design had not finished when
+  this record was written.
+* The release 1.1 top is not a fit for the repaired slice (one more input),
+  so release 1.1's top figures are not figures of this design.

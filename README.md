@@ -11,21 +11,21 @@ the receive PHY. The top (`sorell_cmm`) holds the PHY interface, the
 distributor, the configuration decoder and the result merger, and returns one
 96-bit result per cycle, 13 cycles after the candidate leaves the PHY.
 
-**Status: the lane-enable repair is built at both levels. The slice is
-signed off (`SIGNOFF PASS` with the release bars); the repaired top reached
-GDS at d96a82e and its sign-off run had passed every check it had finished
-(timing, LVS, IR drop, bench, gate-level bench, mutants among them) when
-this pass ended, with routing, DRC, levels, goals and record still
-running, so the top is not yet signed off.** The repair holds channel 8's
-lane enable on, ends a frame short when its map lane is switched off, gives
-the PHY views an early and a late arc at every corner, and blocks M4 to M7
-over the whole PHY but its pins (runs/lane_enable_repair.rst). The slice and
-its views were built at 775afe6. The top's builds at 45ce48e and 3ff6719
-stopped on the new PHY abstract (a tree-stage congestion stop, then 71
-router violations at the PHY edge); each cause has a fix in the flow, and
-the build at d96a82e routed with no violation. Releases 1.0 and 1.1 remain
-signed off and released as recorded (runs/release.rst), but their top does
-not match the repaired slice's ports.
+**Status: the lane-enable repair is built and signed off at both levels
+(`SIGNOFF PASS` with the release bars: slice 775afe6, top d96a82e), and
+flat timing and the own checks pass on it except skew
+(91.3 ps against 30 ps, listed in `signoff/pending`).** The repair holds
+channel 8's lane enable on, ends a frame short when its map lane is switched
+off, gives the PHY views an early and a late arc at every corner, and blocks
+M4 to M7 over the whole PHY but its pins (runs/lane_enable_repair.rst). The
+slice and its views were built at 775afe6. The top's builds at 45ce48e and
+3ff6719 stopped on the new PHY abstract (a tree-stage congestion stop, then
+71 router violations at the PHY edge); each cause has a fix in the flow, and
+the build at d96a82e routed with no violation. Both levels were a new run
+from committed files, not an ECO on the release 1.1 databases, and no ECO
+script or metal patch of an earlier release is left in the tree. Releases 1.0
+and 1.1 remain signed off and released as recorded (runs/release.rst), but
+their top does not match the repaired slice's ports.
 
 ![routed top level, build d96a82e](doc/images/sorell_cmm_routed.png)
 
@@ -34,11 +34,13 @@ not match the repaired slice's ports.
 Figures name the commit and the run that made them. Runs are described in
 `runs/` (table `runs/runs.csv`, sign-off figures in `runs/signoff.csv`).
 "Estimate" marks a figure that rests on the SRAMs' typical-only views. The
-slice rows give the repaired slice, built at 775afe6 (`make cmm_slice-final
-cmm_slice-views`, four threads) and signed off in `build/signoff/cmm_slice`
-with `--release`. The top rows give what exists for the repaired top; the
-release 1.1 figures (top 66ff7e5) are quoted where they are the last
-measured, and they are not figures of the repaired design.
+rows give the repaired design: the slice built at 775afe6 (`make
+cmm_slice-final cmm_slice-views`, four threads) and signed off in
+`build/signoff/cmm_slice` with `--release`; the top built at d96a82e (`make
+sorell_cmm-final`, eight threads) and signed off in `build/signoff/sorell_cmm`
+with `--record` (record commit 32b7167), then with `--release` in
+`build/signoff/rel_sorell_cmm`; the own checks (`make own-checks
+THREADS=4`) and scan shift on those two builds.
 
 | target | limit | result | commit, run |
 |---|---|---|---|
@@ -47,21 +49,21 @@ measured, and they are not figures of the repaired design.
 | bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | pass at RTL at both levels, including the lane-enable and cut-frame cases of `packets` and `random`; 100% and 100%; slice 28/30 and 16/20 | 775afe6, slice sign-off run; top: `make function` at 775afe6 (bench, coverage and mutants pass) |
 | gate-level bench | every bench run on the netlists | pass at both levels (synthesized and final netlists, 20 of 20 each) | 775afe6 slice and d96a82e top sign-off runs (gatesim) |
 | cells per slice (synthesis) | planned 22,000, at most 33,000 | 14,291 at `WINDOW` 3 | 775afe6, slice sign-off run (size) |
-| cells at the top (synthesis) | planned 14,000, at most 21,000 | not measured by sign-off for the repair (8,220 in release 1.1) | |
+| cells at the top (synthesis) | planned 14,000, at most 21,000 | 8,346 | d96a82e, top sign-off run (size) |
 | slice outline | 124.416 x 149.040 um, at most 18,545 um2 | 124.416 x 149.040 um, 18,543 um2 | 775afe6, slice sign-off run (goals) |
 | slice timing, every mode and corner | 0 ps or more | setup +5.0 ps, hold +22.0 ps (estimate) | 775afe6, slice sign-off run |
 | slice layout, DRC, LVS, static drop | clean; 0.7% | pass; drop 0.42% VDD, 0.41% VSS | same |
 | slice sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, `--release`, record 20 of 20) | same |
-| top timing, every mode and corner | 0 ps or more | setup +42.4 ps (func, SS); hold +16.6 ps (SS, from the PHY data with its 50 ps early arc), +22.6 ps (TT), +16.8 ps (FF), both modes; sign-off `slack` 30 of 30 | d96a82e, top sign-off run (`--record`) |
-| top layout, DRC, LVS | clean | LVS pass (7 of 7); router ended with no violation after five iterations of the finish stage's full route; sign-off DRC and routing not finished at the end of this pass | d96a82e, top sign-off run |
+| top timing, every mode and corner | 0 ps or more | setup +42.4 ps (func, SS); hold +16.6 ps (SS, from the PHY data with its 50 ps early arc), +22.6 ps (TT), +16.8 ps (FF), both modes; sign-off `slack` 30 of 30 | d96a82e, top sign-off run |
+| top layout, DRC, LVS | clean | pass: `drc` 3 of 3 (deck on 455 of 2,275 windows), `routing` 6 of 6, `lvs` 7 of 7 | d96a82e, top sign-off run |
 | top electrical and clocks | limits of the sign-off configuration; clock slew 60 ps at TT; port registers within 47.05 ps of the mean | electrical pass (13 of 13), clocks pass (10 of 10) | d96a82e, top sign-off run |
-| static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | slice 0.42% VDD, 0.41% VSS; top sign-off `ir` pass (3 of 3); `make ir-sum` not run | 775afe6 slice and d96a82e top sign-off runs (ir) |
-| top sign-off | SIGNOFF PASS | open: 26 checks passed, routing, drc, levels, goals and record unfinished at the end of this pass | d96a82e, top sign-off run |
-| SLVT share | at most 35% of cells | open for the repaired top (8.3% flat in release 1.1) | |
-| scan chains | at most about 1,200 flops, balanced within 10% per level | slice 742, 742, 742, all three shift through (`make scan-shift LEVEL=cmm_slice`, pass); top open | 775afe6 slice |
-| skew across levels | 30 ps at SS | not met in release 1.1 (97.1 ps); not measured for the repair | `make skew` needs both final builds |
-| idle power | at most 15% of full load | open for the repaired design (6.1% for the chip in release 1.1) | |
-| flat timing, both levels | 0 ps or more | open for the repaired design | |
+| static IR drop | 2.5% per rail (0.7% slice, 1.8% top) | slice 0.42% VDD, 0.41% VSS; top 1.241% VDD, 1.215% VSS, 0.627% VDD_PHY; sum over both levels 1.658% VDD, 1.630% VSS (`make ir-sum`, pass) | 775afe6 slice and d96a82e top sign-off runs (ir); own checks |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks with `--record`; 31 checks with `--release`, record 20 of 20) | d96a82e, top sign-off runs (`build/signoff/sorell_cmm`, `build/signoff/rel_sorell_cmm`) |
+| SLVT share | at most 35% of cells | 6.5% flat (slice 7.0%, top 1.0%) | own checks (`make vt-share`) |
+| scan chains | at most about 1,200 flops, balanced within 10% per level | slice 742, 742, 742; top 1,117, 1,118, 1,118 and the 24 slice chains; 21,161 scan flops, none off a chain, every chain shifts through (`make scan-shift`, pass at both levels) | 775afe6 slice, d96a82e top |
+| skew across levels | 30 ps at SS | **not met**: 91.3 ps over 21,189 register clock pins (97.1 ps in release 1.1); listed in `signoff/pending` | own checks (`make skew`) |
+| idle power | at most 15% of full load | 6.4% for the chip (3.60 of 56.51 mW of standard-cell power at TT), 5.2% for the slice | own checks (`make idle-power`) |
+| flat timing, both levels | 0 ps or more | pass: setup +36.0 ps (func, SS); hold +16.6 ps (SS, FF), +22.3 ps (TT); shift passes at every corner | own checks (`make flat-timing`) |
 | four-state reset run | no control output unknown after reset | pass (`make fourstate` on the repaired RTL) | 775afe6 |
 
 ## Releases
@@ -70,7 +72,7 @@ measured, and they are not figures of the repaired design.
 |---|---|---|---|---|---|
 | 1.0 | slice c3d65cc (`make cmm_slice-final`, four threads) with views at 82288d9; top 5b4b609 (`make sorell_cmm-final THREADS=8`, from before the thread count was pinned) | eccd605 | **SIGNOFF PASS** at both levels, also from a clean clone with the release bars, on databases with the same MD5 (runs/release.rst) | 249.9 ps | released |
 | 1.1 | slice 97361fc with views at a9b9ab4; top 66ff7e5 (each level's thread count pinned in its setup) | 69da299 (release run), this commit (its record) | **SIGNOFF PASS** at both levels with the release bars, from one uninterrupted clean-clone `make release` of 69da299 (3 h 35 min) whose databases have the working builds' MD5; own checks pass except skew (runs/release.rst) | 97.1 ps | released |
-| lane-enable repair | slice 775afe6 with its views; top d96a82e | this commit | slice **SIGNOFF PASS** with the release bars (working build); top sign-off unfinished (26 checks passed) | not measured | in progress |
+| lane-enable repair | slice 775afe6 with its views; top d96a82e | 32b7167 | **SIGNOFF PASS** at both levels with the release bars on the working builds (slice 29 checks, top 31, record 20 of 20 each); own checks pass except skew; hand-off views written (runs/handoff_manifest.csv); a clean-clone release run is in progress | 91.3 ps | signed off, not released |
 
 ## Layout
 
@@ -129,15 +131,13 @@ failing test; CI runs the bench, coverage and mutants on every change
 
 ## Open
 
-* The repaired top (d96a82e) reached GDS at the end of this pass. Its
-  sign-off run had passed 26 checks with routing, DRC, levels, goals and
-  record unfinished; flat timing, skew, idle power, SLVT share, IR sum, top
-  scan shift, the hand-off views and a clean-clone release run are still to
-  run on it.
-* Skew across both levels was 97.1 ps against 30 ps in release 1.1 (`make
-  skew`), after five attempts (runs/clock_distribution.rst). The repaired
-  top carries the wider retap reach that gave 68.7 ps in a trial top; it has
-  not been measured.
+* The repaired design is signed off with the release bars on the working
+  builds, and its hand-off views are written; the clean-clone release run
+  that would make it a release is in progress (see Releases).
+* Skew across both levels is 91.3 ps against 30 ps (`make skew`, slice
+  775afe6, top d96a82e; 97.1 ps in release 1.1), after five attempts
+  (runs/clock_distribution.rst). The top's own registers spread 91.3 ps
+  (677.6 to 768.9 ps at SS), so the top tree is where the miss lies.
 * Mutants that survive the slice's mutant checks (both pass their bars): 0
   (a read enable during reset, which loads only the word registers), 4 (a
   result loading in the cycle that reset arrives, a test gap also listed for
