@@ -12,9 +12,12 @@ levels, and every figure here comes from its builds (slice c3d65cc with its
 views of 82288d9, top 5b4b609) unless it names release 1.1. Release 1.1
 changes the clock distribution and the slice views. Both its levels pass
 (slice 97361fc, top 66ff7e5), also in a release run from a clean clone
-(README, Releases), and its hand-off views are written
-(``runs/handoff_manifest.csv``). One check of our own across both levels,
-skew, does not pass in either release.
+(README, Releases). The lane-enable repair (slice 775afe6, top d96a82e)
+changes the slice's ports, the lane-enable and map-frame rules of
+*Sorell-CMM interface* and the PHY views; both its levels pass with the
+release bars, and the hand-off views in ``runs/handoff_manifest.csv`` are
+its own. Figures that name the repair come from those two builds. One check
+of our own across both levels, skew, does not pass in any of them.
 The runs are:
 
 .. list-table::
@@ -194,25 +197,30 @@ chip delivers no separate clock to the PHY.
    :header-rows: 1
 
    * - corner
+     - repair
      - release 1.1
      - release 1.0
    * - SS
+     - 673.1
      - 719.6
      - 893.9
    * - TT
+     - 488.2
      - 522.2
      - 642.1
    * - FF
+     - 381.3
      - 408.0
      - 495.9
 
-The mean is taken over the 3,310 top registers, with the slices as their
+The mean is taken over the top registers, with the slices as their
 Liberty views, and it is the arrival that the constraints reference. It comes
 from the clocks check of each release's top sign-off run (figures
 ``clock_arrival_clk_func_SS_ns`` and so on). Timed flat across both levels at
-SS with late arrivals (``make skew``), the 1.1 build's top registers arrive
-between 734.4 and 831.5 ps, the slice registers between 743.1 and 776.2 ps,
-and the PHY clock pin at 762.5 ps (release 1.0: 883.5 to 1,133.4 ps, 983.4
+SS with late arrivals (``make skew``), the repaired build's top registers
+arrive between 677.6 and 768.9 ps, the slice registers between 717.0 and
+762.3 ps, and the PHY clock pin at 702.6 ps (release 1.1: 734.4 to 831.5 ps,
+743.1 to 776.2 ps and 762.5 ps; release 1.0: 883.5 to 1,133.4 ps, 983.4
 to 1,038.9 ps and 945.8 ps). The Liberty tree paths of the 1.1 hand-off
 views are not given here.
 
@@ -459,9 +467,9 @@ Known limits
      - figure
      - run
    * - clock skew across both levels
-     - 97.1 ps at SS over 21,135 register clock pins in release 1.1
-       (249.9 ps in 1.0), against 30 ps, with 22.5 ps inside the slice
-       alone
+     - 91.3 ps at SS over 21,189 register clock pins in the repair
+       (97.1 ps in release 1.1, 249.9 ps in 1.0), against 30 ps, with
+       26.5 ps inside the slice alone
      - own-checks
    * - slice view outputs
      - lumped output loads read up to 19.5 ps apart from flat timing on
@@ -476,5 +484,6 @@ Known limits
      - ``sorell_cmm``
 
 Flat timing across both levels passes at every corner in both modes
-(own-checks: setup +6.4 ps at SS, hold +11.0 ps at FF). The skew stands in
+(own-checks of the repair: setup +36.0 ps at SS, hold +16.6 ps at SS and
+FF). The skew stands in
 ``signoff/pending`` with its cause.
