@@ -12,11 +12,12 @@ levels, and every figure here comes from its builds (slice c3d65cc with its
 views of 82288d9, top 5b4b609) unless it names release 1.1. Release 1.1
 changes the clock distribution and the slice views. Both its levels pass
 (slice 97361fc, top 66ff7e5), also in a release run from a clean clone
-(README, Releases). The lane-enable repair (slice 775afe6, top d96a82e)
-changes the slice's ports, the lane-enable and map-frame rules of
-*Sorell-CMM interface* and the PHY views; both its levels pass with the
-release bars, and the hand-off views in ``runs/handoff_manifest.csv`` are
-its own. Figures that name the repair come from those two builds. One check
+(README, Releases). Release 1.2, the lane-enable repair (slice 775afe6,
+top d96a82e), changes the slice's ports, the lane-enable and map-frame rules
+of *Sorell-CMM interface* and the PHY views. Both its levels pass with the
+release bars, also in a release run from a clean clone, and the hand-off
+views in ``runs/handoff_manifest.csv`` are its own, so it is the release to
+integrate. Figures that name the repair come from those two builds. One check
 of our own across both levels, skew, does not pass in any of them.
 The runs are:
 

@@ -316,7 +316,8 @@ and the PHY in the top (``GDS CHECK PASS``).
 What was not run
 ----------------
 
-* A clean-clone release run of the repaired design had not finished when
-  this record was written.
+* Nothing of the sign-off, own checks or hand-off was left out. The
+  clean-clone release run of this design (release 1.2) is recorded in
+  *Release build*, section Release 1.2.
 * The release 1.1 top is not a fit for the repaired slice (one more input),
   so release 1.1's top figures are not figures of this design.

@@ -290,3 +290,76 @@ Hand-off
 manifest was written. The release run's figures equal the working build's
 (``record`` check: 20 of 20 within 2% of ``runs/signoff.csv``; setup
 +15.1 ps and hold +7.3 ps at the top).
+
+Release 1.2: clean-clone release run of the lane-enable repair
+--------------------------------------------------------------
+
+The release run of the lane-enable repair (record *Lane enables, cut frames
+and the PHY views*). A clean clone of 44ec85e (``/var/cache/sorell_release6``)
+with an empty ``build/``, in a shell with only ``PATH`` and an empty ``HOME``
+set and ``FLOW_HOME`` and ``PDK_ROOT`` exported at the Makefile's own
+defaults, ran one uninterrupted ``make release SIGNOFF_JOBS=14`` from 04:39
+to 07:59 (3 h 20 min; log ``/var/cache/sorell_release6.release.log``). At
+05:10, while the slice was being built, 32b7167 was pulled into the clone
+(``git pull --ff-only``); it changes only ``runs/signoff.csv``, the top's
+record, which the run reads at its sign-off step. Between d96a82e (the
+working top build) and 32b7167 no RTL, constraint, flow or view file
+changed. Beside it ran the working builds' sign-off runs, own checks,
+hand-off views and a CI run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - when
+     - step
+     - outcome
+   * - 04:39 to 05:25
+     - slice to GDS and its three views
+     - ``6_final.odb`` (MD5 8c4f65161831), ``6_final.v`` (3d4db16cf6b2),
+       the slow, typical and fast views and the LEF with the same MD5 as
+       the working build of 775afe6
+   * - 05:25 to 06:48
+     - top to GDS
+     - ``1_synth.v`` (4612746c8743), ``4_cts.odb`` (4bed704888f0),
+       ``5_route.odb`` (41a339b5791c), ``6_final.odb`` (740ec32ff2cb) and
+       ``6_final.v`` (6f82610c26ff) with the same MD5 as the working build
+       of d96a82e; ``6_final.gds`` has the same size and the same 8,565,234
+       records, and a record-by-record comparison found differences only
+       in the date records (``BGNLIB`` once, ``BGNSTR`` 178 times)
+   * - 06:48 to 06:53
+     - slice sign-off with the release bars
+     - ``SIGNOFF PASS cmm_slice: 28 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults``
+   * - 06:53 to 07:20
+     - top sign-off with the release bars
+     - ``SIGNOFF PASS sorell_cmm: 30 passed; not applicable: lock, frozen,
+       antenna, faults``
+   * - 07:20 to 07:59
+     - model, bench at ``WINDOW`` 2, four-state, scan shift, own checks
+     - model self-test, bench at ``WINDOW`` 2, four-state and scan shift at
+       both levels PASS; own checks: flat timing, SLVT share, IR sum and
+       idle power PASS, skew FAIL (listed)
+
+``record`` passed 20 of 20 at each level against ``runs/signoff.csv``, and
+the figures lines of both release runs equal the working runs'
+(``build/signoff/cmm_slice`` at 775afe6, ``build/signoff/rel_sorell_cmm``
+at d96a82e): setup +42.4 ps and hold +16.6 ps at the top (8,346 synthesized
+cells, 1,046.8 mW), setup +5.0 ps and hold +22.0 ps in the slice (14,291
+cells). The surviving mutants are the working runs' (slice 0, 4, 92, 100,
+102, 111; top 12, 92, 98).
+
+The own checks on the release run's databases::
+
+   flat timing   setup +36.0 ps (func, SS), hold +16.6 ps (SS, FF), +22.3 ps
+                 (TT), both modes, every driver annotated: PASS
+   skew          91.3 ps over 21,189 sinks (top 677.6 to 768.9 ps, slices
+                 717.0 to 762.3 ps) against 30 ps: FAIL, listed in
+                 signoff/pending
+   SLVT share    6.5% flat: PASS
+   IR sum        VDD 1.658%, VSS 1.630%, VDD_PHY 0.627% against 2.5%: PASS
+   idle power    6.4% of full load for the chip (3.596 against 56.509 mW
+                 at TT), slice 5.2%: PASS
+   four-state, scan shift (27 chains at the top): PASS
+
+``make release`` ends with an error status, since the skew check fails.

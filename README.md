@@ -11,10 +11,10 @@ the receive PHY. The top (`sorell_cmm`) holds the PHY interface, the
 distributor, the configuration decoder and the result merger, and returns one
 96-bit result per cycle, 13 cycles after the candidate leaves the PHY.
 
-**Status: the lane-enable repair is built and signed off at both levels
-(`SIGNOFF PASS` with the release bars: slice 775afe6, top d96a82e), and
-flat timing and the own checks pass on it except skew
-(91.3 ps against 30 ps, listed in `signoff/pending`).** The repair holds
+**Status: release 1.2, the lane-enable repair, is signed off at both levels
+(`SIGNOFF PASS` with the release bars: slice 775afe6, top d96a82e, also from
+a clean-clone release run), and flat timing and the own checks pass on it
+except skew (91.3 ps against 30 ps, listed in `signoff/pending`).** The repair holds
 channel 8's lane enable on, ends a frame short when its map lane is switched
 off, gives the PHY views an early and a late arc at every corner, and blocks
 M4 to M7 over the whole PHY but its pins (runs/lane_enable_repair.rst). The
@@ -24,8 +24,8 @@ slice and its views were built at 775afe6. The top's builds at 45ce48e and
 the build at d96a82e routed with no violation. Both levels were a new run
 from committed files, not an ECO on the release 1.1 databases, and no ECO
 script or metal patch of an earlier release is left in the tree. Releases 1.0
-and 1.1 remain signed off and released as recorded (runs/release.rst), but
-their top does not match the repaired slice's ports.
+and 1.1 remain as recorded (runs/release.rst); their top does not match the
+repaired slice's ports.
 
 ![routed top level, build d96a82e](doc/images/sorell_cmm_routed.png)
 
@@ -72,7 +72,7 @@ THREADS=4`) and scan shift on those two builds.
 |---|---|---|---|---|---|
 | 1.0 | slice c3d65cc (`make cmm_slice-final`, four threads) with views at 82288d9; top 5b4b609 (`make sorell_cmm-final THREADS=8`, from before the thread count was pinned) | eccd605 | **SIGNOFF PASS** at both levels, also from a clean clone with the release bars, on databases with the same MD5 (runs/release.rst) | 249.9 ps | released |
 | 1.1 | slice 97361fc with views at a9b9ab4; top 66ff7e5 (each level's thread count pinned in its setup) | 69da299 (release run), this commit (its record) | **SIGNOFF PASS** at both levels with the release bars, from one uninterrupted clean-clone `make release` of 69da299 (3 h 35 min) whose databases have the working builds' MD5; own checks pass except skew (runs/release.rst) | 97.1 ps | released |
-| lane-enable repair | slice 775afe6 with its views; top d96a82e | 32b7167 | **SIGNOFF PASS** at both levels with the release bars on the working builds (slice 29 checks, top 31, record 20 of 20 each); own checks pass except skew; hand-off views written (runs/handoff_manifest.csv); a clean-clone release run is in progress | 91.3 ps | signed off, not released |
+| 1.2 | slice 775afe6 with its views; top d96a82e (the lane-enable repair) | 32b7167 | **SIGNOFF PASS** at both levels with the release bars, from one uninterrupted clean-clone `make release` of 44ec85e with the record commit 32b7167 pulled in before its sign-off step (3 h 20 min), whose databases and netlists have the working builds' MD5 (the GDS differs only in its date records); own checks pass except skew; hand-off views written (runs/handoff_manifest.csv) (runs/release.rst) | 91.3 ps | released |
 
 ## Layout
 
@@ -131,13 +131,14 @@ failing test; CI runs the bench, coverage and mutants on every change
 
 ## Open
 
-* The repaired design is signed off with the release bars on the working
-  builds, and its hand-off views are written; the clean-clone release run
-  that would make it a release is in progress (see Releases).
 * Skew across both levels is 91.3 ps against 30 ps (`make skew`, slice
   775afe6, top d96a82e; 97.1 ps in release 1.1), after five attempts
   (runs/clock_distribution.rst). The top's own registers spread 91.3 ps
-  (677.6 to 768.9 ps at SS), so the top tree is where the miss lies.
+  (677.6 to 768.9 ps at SS; the latest are PHY capture registers behind
+  their channel gates, the earliest distributor stations), and the slices'
+  registers together 45.3 ps (717.0 to 762.3 ps), so the top tree and the
+  slices' pin arrivals each miss 30 ps on their own. No attempt was made on
+  the repaired build.
 * Mutants that survive the slice's mutant checks (both pass their bars): 0
   (a read enable during reset, which loads only the word registers), 4 (a
   result loading in the cycle that reset arrives, a test gap also listed for
