@@ -513,7 +513,7 @@ registers:
   of skew, the ``cmm_phy_if`` launch must provide 43 ps of clock-to-output and
   wire delay.
 
-In release 1.1 the pin has a line of its own from the end of the first
+Since release 1.1 the pin has a line of its own from the end of the first
 column's spine line, and the registers hang on the three band lines of that
 column, so the two share the clock only down to the tap. The on-chip
 variation of the unshared paths is larger than the figures above allow for
@@ -1038,7 +1038,12 @@ the routed top closed its setup, hold and clock slew, and the slice views,
 whose input checks now carry the on-chip variation derates, which closed
 flat timing across both levels. Release 1.1 changed the clock distribution of
 both levels and the slice views (tables over the clock slew, early output
-arcs), again in scripts only.
+arcs), again in scripts only. Release 1.2 changed the RTL once, at 775afe6,
+for two faults that failing bench runs showed: channel 8's lane enable is
+held on, and a frame that is filling when its map lane goes off ends short
+(the slice input ``map_lane_off``). It also gave the PHY views an early and
+a late arc at every corner and blocked M4 to M7 over the whole PHY but its
+pins.
 
 The slice outline at freeze is the one that 54% utilization gave at
 placement:
