@@ -141,8 +141,11 @@ failing test; CI runs the bench, coverage and mutants on every change
   the repaired build.
 * Mutants that survive the slice's mutant checks (both pass their bars): 0
   (a read enable during reset, which loads only the word registers), 4 (a
-  result loading in the cycle that reset arrives, a test gap also listed for
-  release 1.1), 92 (any slice-bus word decoded as packet data), 100 (the
+  result loading in the cycle that reset arrives: a gap of the locked bench;
+  the project's four-state run fails on it, `tclsh scripts/fourstate/run.tcl
+  -rtl DIR` with the mutation applied to a copy of `rtl/` reading "slice
+  res_valid unknown" at edges 8 and 39, but the sign-off command's mutant
+  check runs only the bench), 92 (any slice-bus word decoded as packet data), 100 (the
   path-table SRAM enabled every cycle), 102 (one stage valid left out of the
   root gate enable) and 111 (the root gate held open after reset). 92 and
   102 were traced by reading the RTL, not proven: the configuration decoder
