@@ -108,8 +108,8 @@ Channel 8 carries candidates, configuration packets and status requests.
      - PHY supply and ground
 
 Outputs are valid 240 ps after the clock pin and held 50 ps at every corner.
-need 80 ps of setup and 25 ps of hold. The 120 ps insertion is inside these
-figures.
+Control inputs need 80 ps of setup and 25 ps of hold at every corner. The
+120 ps insertion is inside these figures.
 
 Map channels (0 to 7)
 ---------------------
@@ -397,15 +397,12 @@ result leaves in any cycle.
 
 Set states are 0 empty, 1 filling and 2 complete. The event id of a set is 0
 after reset and otherwise that of the last header written to the set; a set
-emptied by a short frame keeps it. A status request reads the counters and
-states as they stand when its result is formed. A map word or channel-8 word
-launched within 16 cycles before or after the request may or may not be
-counted in it (the order is free); outside that window the result is exact.
-Within the window each field shows its state after every word launched up to
-one fixed edge, never part of one word's effect: for a request launched at
-edge R, the slice fields (counters and set states) after every word launched
-up to edge R+3, and the top's four counters after every word launched up to
-edge R+8.
+emptied by a short frame keeps it. A status request launched at edge R shows
+each counter and set state as it stands after every word launched up to one
+fixed edge and before any word launched later, never part of one word's
+effect: the slice
+fields (counters and set states) after every word launched up to edge R+3, and
+the top's four counters after every word launched up to edge R+8.
 
 Matching
 --------
@@ -488,7 +485,10 @@ edge at which ``rst_n`` is sampled high, every unit leaves reset at edge r+3.
 A word launched at the PHY pins at edge r+3 or later is processed. If a is
 the first edge at which ``rst_n`` is sampled low, every unit enters reset at
 edge a+3, so a word launched at edge a-10 or earlier still leaves its result,
-and a word launched from edge a-9 to edge r+2 is dropped and gets no result.
+and a word launched from edge a-9 to edge r+2 gets no result. What such a word
+changes before the units enter reset, the reset clears: it shows only in the
+fields of a status request launched before it, up to that request's cuts (see
+Results), and on the PHY control pins, up to edge a+3.
 
 The minimum reset length is 4 cycles of ``rst_n`` low. It covers the port
 register, two fan-out stages, the slice reset register, the cycle that the

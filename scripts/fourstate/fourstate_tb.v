@@ -239,7 +239,7 @@ module fourstate_tb;
 `undef CHECK_KNOWN
 
   // SEQUENCE
-  // Words launched from edge a-9 to edge r+2 are dropped, where r is the first
+  // Words launched from edge a-9 to edge r+2 get no result, where r is the first
   // edge at which rst_n is sampled high again. The lanes carry unknown words
   // over exactly that span of each reset, and from power-up.
   initial begin
