@@ -47,6 +47,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
 
+# Reset edges and the status cuts around a reset, edge by edge
+# (Sorell-CMM interface, Reset and Results)
+[[extra_bench]]
+top = "reset_edges_tb"
+files = ["tb/cmm_phy_feed_pkg.sv", "model/cmm_ref_pkg.sv", "tests/reset_edges_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4 +reset_cycles=11"]
+
 [power]
 mode = "func"
 workload = "test=workload"

@@ -82,6 +82,7 @@ THREADS=4`) and scan shift on those two builds.
 | `models/` | behavioural models of the two SRAM macros |
 | `model/` | reference model and its self-check |
 | `tb/` | top-level testbench, PHY model and the bench package that feeds it |
+| `tests/` | the project's own top-level bench of reset edges and status cuts, run by the top's sign-off configuration as an extra bench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the flow: common stage scripts, make rules, and per-level setup, floorplan, power grid, clock and ECO scripts |
 | `views/` | the receive PHY's abstract and timing views, with their generator |
@@ -141,11 +142,14 @@ failing test; CI runs the bench, coverage and mutants on every change
   the repaired build.
 * Mutants that survive the slice's mutant checks (both pass their bars): 0
   (a read enable during reset, which loads only the word registers), 4 (a
-  result loading in the cycle that reset arrives: a gap of the locked bench;
-  the project's four-state run fails on it, `tclsh scripts/fourstate/run.tcl
+  result loading in the cycle that reset arrives; the merger masks each
+  slice's valid with a reset leaf equal to the slice's own reset register,
+  so it cannot show at the top's pins with a reset of 4 cycles or more, and
+  the reset-edge bench passes on it (runs/reset_edges_bench.rst); the
+  project's four-state run fails on it, `tclsh scripts/fourstate/run.tcl
   -rtl DIR` with the mutation applied to a copy of `rtl/` reading "slice
-  res_valid unknown" at edges 8 and 39, but the sign-off command's mutant
-  check runs only the bench), 92 (any slice-bus word decoded as packet data), 100 (the
+  res_valid unknown" at edges 8 and 39, but the slice's sign-off
+  configuration takes no slice-level bench), 92 (any slice-bus word decoded as packet data), 100 (the
   path-table SRAM enabled every cycle), 102 (one stage valid left out of the
   root gate enable) and 111 (the root gate held open after reset). 92 and
   102 were traced by reading the RTL, not proven: the configuration decoder
@@ -157,6 +161,13 @@ failing test; CI runs the bench, coverage and mutants on every change
   candidate. The top's `make function` run at 775afe6 left
   12, 92 and 98 (root gate enables held at 1 in slices 6 and 7, a map read
   enable held at 1 in slice 4). The bench is locked, so no test was added.
+* The reference model gives a status payload as the counters stand at the
+  request's launch edge, not at the fixed cuts of the interface (Results), and
+  the locked bench reads status payloads within a tolerance window. Only the
+  reset-edge bench (`tests/`) checks the cuts at exact edges, and only around
+  resets: it takes the model's state at the cut edges and works seven counts
+  out by hand. The sign-off command runs it as an extra bench, not at a
+  release.
 * `WINDOW` 2 is tested by the project's own target (`make bench-window2`),
   because `signoff` builds the design once and a second bench with a define
   ran against the `WINDOW` 3 netlist.
