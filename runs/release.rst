@@ -363,3 +363,53 @@ The own checks on the release run's databases::
    four-state, scan shift (27 chains at the top): PASS
 
 ``make release`` ends with an error status, since the skew check fails.
+
+Release 1.2 on a replaced machine
+---------------------------------
+
+The build machine was replaced after release 1.2, with an empty
+``/var/cache``. In the working tree at af25a0f (release 1.2 with document
+changes), ``make cmm_slice-final cmm_slice-views`` and then ``make
+sorell_cmm-final`` ran from 14:59 to 17:00 beside other work. The commits
+e48a240 and 9e988d2 landed during the run; neither changes a file that the
+flow reads. Every compared
+file has release 1.2's MD5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - file (MD5)
+   * - slice
+     - ``6_final.odb`` (8c4f65161831), ``6_final.v`` (3d4db16cf6b2)
+   * - top
+     - ``1_synth.v`` (4612746c8743), ``4_cts.odb`` (4bed704888f0),
+       ``5_route.odb`` (41a339b5791c), ``6_final.odb`` (740ec32ff2cb),
+       ``6_final.v`` (6f82610c26ff)
+
+The slice's sign-off with the release bars on this build ended ``SIGNOFF PASS
+cmm_slice: 29 passed`` with the same figures (setup +5.0 ps, hold +22.0 ps,
+record 20 of 20). The top's, at 9e988d2 (whose sign-off configuration adds
+the reset-edge bench as an extra bench, which a release run does not count),
+ended::
+
+   SIGNOFF PASS sorell_cmm: 31 passed; not applicable: frozen, antenna, faults
+
+with ``record`` 20 of 20 and the figures of release 1.2 (setup +42.4 ps,
+hold +16.6 ps, 8,346 synthesized cells, 1,046.8 mW, 19,330 timed
+endpoints). The same mutants survive (12, 92 and 98).
+
+Two runs on the way failed for reasons outside the design:
+
+* The first top run with the release bars failed ``rebuilt`` (``there is no
+  file build/phy_views/cmm_rx_phy*``), because the sign-off command was
+  called directly rather than through ``make signoff-runs``, which makes the
+  PHY views first. After ``make phy-views`` (its four files equal the
+  committed views) the run above passed.
+* A working top sign-off run started beside that first run was stopped by
+  the kernel's out-of-memory killer (11.7 GB resident) about four minutes
+  in, with 21 checks passed and no verdict. Two top sign-off runs do not
+  fit in 47 GB together, so the run above ran alone.
+
+The own checks were not run again on this machine, since every database
+that they read has release 1.2's MD5.

@@ -13,8 +13,10 @@ distributor, the configuration decoder and the result merger, and returns one
 
 **Status: release 1.2, the lane-enable repair, is signed off at both levels
 (`SIGNOFF PASS` with the release bars: slice 775afe6, top d96a82e, also from
-a clean-clone release run), and flat timing and the own checks pass on it
-except skew (91.3 ps against 30 ps, listed in `signoff/pending`).** The repair holds
+a clean-clone release run, and again on a replaced build machine from
+committed files, with databases of the same MD5), and flat timing and the
+own checks pass on it except skew (91.3 ps against 30 ps, listed in
+`signoff/pending`).** The repair holds
 channel 8's lane enable on, ends a frame short when its map lane is switched
 off, gives the PHY views an early and a late arc at every corner, and blocks
 M4 to M7 over the whole PHY but its pins (runs/lane_enable_repair.rst). The
@@ -46,7 +48,7 @@ THREADS=4`) and scan shift on those two builds.
 |---|---|---|---|
 | throughput | 1 result per cycle | 1.000 | 775afe6, slice sign-off run (bench) |
 | latency, PHY pins to result | at most 14 cycles | 13 | same |
-| bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | pass at RTL at both levels, including the lane-enable and cut-frame cases of `packets` and `random`; 100% and 100%; slice 28/30 and 16/20 | 775afe6, slice sign-off run; top: `make function` at 775afe6 (bench, coverage and mutants pass) |
+| bench, coverage, mutants | all runs pass; 90% lines and branches; 26/30 and 14/20 | pass at RTL at both levels, including the lane-enable and cut-frame cases of `packets` and `random`; 100% and 100%; slice 28/30 and 16/20; the top's reset-edge bench (`tests/`, four runs, an extra bench that a release does not count) passes, and fails on each of seven reset-path changes (runs/reset_edges_bench.rst) | 775afe6, slice sign-off run; top: `make function` at 775afe6 (bench, coverage and mutants pass); reset-edge bench: 9e988d2, top run `--only design,bench,coverage,mutants` (`build/signoff/extra_sorell_cmm`) |
 | gate-level bench | every bench run on the netlists | pass at both levels (synthesized and final netlists, 20 of 20 each) | 775afe6 slice and d96a82e top sign-off runs (gatesim) |
 | cells per slice (synthesis) | planned 22,000, at most 33,000 | 14,291 at `WINDOW` 3 | 775afe6, slice sign-off run (size) |
 | cells at the top (synthesis) | planned 14,000, at most 21,000 | 8,346 | d96a82e, top sign-off run (size) |
@@ -72,7 +74,7 @@ THREADS=4`) and scan shift on those two builds.
 |---|---|---|---|---|---|
 | 1.0 | slice c3d65cc (`make cmm_slice-final`, four threads) with views at 82288d9; top 5b4b609 (`make sorell_cmm-final THREADS=8`, from before the thread count was pinned) | eccd605 | **SIGNOFF PASS** at both levels, also from a clean clone with the release bars, on databases with the same MD5 (runs/release.rst) | 249.9 ps | released |
 | 1.1 | slice 97361fc with views at a9b9ab4; top 66ff7e5 (each level's thread count pinned in its setup) | 69da299 (release run), this commit (its record) | **SIGNOFF PASS** at both levels with the release bars, from one uninterrupted clean-clone `make release` of 69da299 (3 h 35 min) whose databases have the working builds' MD5; own checks pass except skew (runs/release.rst) | 97.1 ps | released |
-| 1.2 | slice 775afe6 with its views; top d96a82e (the lane-enable repair) | 32b7167 | **SIGNOFF PASS** at both levels with the release bars, from one uninterrupted clean-clone `make release` of 44ec85e with the record commit 32b7167 pulled in before its sign-off step (3 h 20 min), whose databases and netlists have the working builds' MD5 (the GDS differs only in its date records); own checks pass except skew; hand-off views written (runs/handoff_manifest.csv) (runs/release.rst) | 91.3 ps | released |
+| 1.2 | slice 775afe6 with its views; top d96a82e (the lane-enable repair) | 32b7167 | **SIGNOFF PASS** at both levels with the release bars, from one uninterrupted clean-clone `make release` of 44ec85e with the record commit 32b7167 pulled in before its sign-off step (3 h 20 min), whose databases and netlists have the working builds' MD5 (the GDS differs only in its date records); own checks pass except skew; hand-off views written (runs/handoff_manifest.csv); rebuilt on a replaced machine with the same MD5 and signed off again with the release bars at both levels (slice 29 checks, top 31 at 9e988d2) (runs/release.rst) | 91.3 ps | released |
 
 ## Layout
 
